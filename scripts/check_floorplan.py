@@ -190,7 +190,7 @@ def check_routing(design, lef_vias, top_layer):
     return failures
 
 
-def check(design, settings, sizes, classes, target, below):
+def check(design, settings, sizes, classes, target, below, routed):
     failures = []
     dbu = design["dbu"]
     die_left, die_bottom, die_right, die_top = [value / dbu for value in design["die"]]
@@ -210,8 +210,12 @@ def check(design, settings, sizes, classes, target, below):
         used += width * height
     utilization = 100.0 * used / core_area
     print(f"utilization {utilization:.1f}% of a {core_area:.0f} um2 core (target {target}%)")
-    if utilization > target or utilization < target - below:
-        failures.append(f"utilization {utilization:.1f}% is outside {target - below}% to {target}% at placement")
+    if routed:
+        low, high, stage = target - 1.0, target + 1.0, "on the routed layout"
+    else:
+        low, high, stage = target - below, target, "at placement"
+    if utilization > high or utilization < low:
+        failures.append(f"utilization {utilization:.1f}% is outside {low}% to {high}% {stage}")
 
     # SRAMs
     # Every SRAM stands upright with its pin edge to the west, toward the logic. One row lines the
@@ -321,7 +325,8 @@ def main():
     settings = read_settings(arguments.config)
     sizes, classes, vias = read_lef(arguments.lef)
     design = read_def(arguments.def_file)
-    failures = check(design, settings, sizes, classes, arguments.target, arguments.below)
+    failures = check(design, settings, sizes, classes, arguments.target, arguments.below,
+                     arguments.routed)
     if arguments.routed:
         failures += check_routing(design, vias, "M6")
     for failure in failures:

@@ -21,10 +21,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Floorplan
 # The width holds the south row of eight SRAMs and the two east columns, each SRAM with its pin
-# channel. The height (378 rows) puts cells, taps and SRAMs at 53% of the core once the clock tree,
-# hold buffers and routing repair are in, by the cell area of the first run to the tree.
-export DIE_AREA = 0 0 200.232 102.06
-export CORE_AREA = 0 0 200.232 102.06
+# channel. The height (365 rows) puts cells, taps and SRAMs at 53% of the core on the final layout:
+# the trial route with clock gating used 51.2% of 378 rows, and 378 x 51.2 / 53 gives 365.
+export DIE_AREA = 0 0 200.232 98.55
+export CORE_AREA = 0 0 200.232 98.55
 export POST_FLOORPLAN_TCL = $(dir $(DESIGN_CONFIG))../scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(dir $(DESIGN_CONFIG))../scripts/window_macros.tcl
 export MACRO_PLACE_HALO = 1 1
@@ -48,10 +48,10 @@ export IO_PLACER_V = M5
 # Clock tree
 # LVT buffers of x8 to x16 build the tree on the M5 wire estimate. The SRAM clock pins are hung
 # on the register tree after it is built.
-export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))../scripts/window_pre_cts.tcl
+export PRE_CTS_TCL = $(dir $(DESIGN_CONFIG))../scripts/sram_pre_cts.tcl
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
                   -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))../scripts/window_post_cts.tcl
+export POST_CTS_TCL = $(dir $(DESIGN_CONFIG))../scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
