@@ -53,6 +53,33 @@ write_timing_model -corner $corner -library_name ${design}_$corner $views/${desi
 
 # Abstract and netlist, once
 if {$corner eq [lindex $::env(CORNERS) 0]} {
-  write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  write_abstract_lef -bloat_occupied_layers $views/$design.bloated.lef
+
+  # Obstructions clipped to the outline
+  # The bloated obstructions stand one spacing beyond the cell's edges, over the spot where the
+  # top's wires leave the edge pins, so the router at the top finds no access point for them.
+  set die [[ord::get_db_block] getDieArea]
+  set width [ord::dbu_to_microns [$die xMax]]
+  set height [ord::dbu_to_microns [$die yMax]]
+  set source [open $views/$design.bloated.lef r]
+  set target [open $views/$design.lef w]
+  set in_obs 0
+  while {[gets $source line] >= 0} {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+    } elseif {$in_obs && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x1 y1 x2 y2]} {
+      set x1 [expr {max($x1, 0.0)}]
+      set y1 [expr {max($y1, 0.0)}]
+      set x2 [expr {min($x2, $width)}]
+      set y2 [expr {min($y2, $height)}]
+      set line [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent $x1 $y1 $x2 $y2]
+    }
+    puts $target $line
+  }
+  close $source
+  close $target
+  file delete $views/$design.bloated.lef
   write_verilog -remove_cells [find_physical_only_masters] $views/$design.v
 }
