@@ -97,10 +97,10 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # Scan chains
 # The chain ends are timed in the functional modes too, because the first scan input pins and the
-# scan outputs would otherwise be unconstrained endpoints once the chains are stitched. Chain 23
+# scan outputs would otherwise be unconstrained endpoints once the chains are stitched. Chain 25
 # holds the hclk flops, so its ends are timed against hclk.
-set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22] scan_in[23] scan_in[24]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22] scan_out[23] scan_out[24]}]
 set core_scan_budget [expr {$mode eq "shift" ? 0.4 * $core_period : $engine_budget}]
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core_outside -min 0 $core_scan_in
@@ -108,10 +108,10 @@ set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 set fabric_scan_budget [expr {$mode eq "shift" ? 0.4 * $fabric_period : $ahb_budget}]
-set_input_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_in[23]}]
-set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[23]}]
-set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[23]}]
-set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[23]}]
+set_input_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_in[25]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[25]}]
+set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[25]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[25]}]
 
 # Resets
 # rst_n and hresetn are asynchronous at the pins and sampled by their two-flop synchronizers.

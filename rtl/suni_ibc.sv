@@ -117,8 +117,8 @@ module suni_ibc
   // Test
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [23:0]  scan_in,
-  output logic [23:0]  scan_out
+  input  logic [25:0]  scan_in,
+  output logic [25:0]  scan_out
 );
 
   // Reset synchronizers
@@ -1062,13 +1062,13 @@ module suni_ibc
   // The top's own chains are stitched after placement, so their outputs are tied here and their inputs
   // are read only by the stitched netlist.
   assign scan_out[15:0] = clamped_scan_out;
-  assign scan_out[23:16] = 8'd0;
+  assign scan_out[25:16] = 10'd0;
 
   // verilator lint_off UNUSEDSIGNAL
-  logic [7:0] top_scan_in;
+  logic [9:0] top_scan_in;
   // verilator lint_on UNUSEDSIGNAL
 
-  assign top_scan_in = scan_in[23:16];
+  assign top_scan_in = scan_in[25:16];
 
   // Outbound buffer and AXI4 master
   ibc_outbound u_outbound (

@@ -40,8 +40,8 @@ module suni_ibc_tb;
   // Scan inputs rest
   logic        scan_en;
   logic        test_mode;
-  logic [23:0] scan_in;
-  logic [23:0] scan_out;
+  logic [25:0] scan_in;
+  logic [25:0] scan_out;
 
   // Engine ports
   logic         eng_wr_valid [4];

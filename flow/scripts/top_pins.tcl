@@ -135,16 +135,16 @@ set axi_end [place_group $axi_ports north $axi_start 1]
 
 # North edge, clock, reset, test and the top's chains west of the AXI bus
 set core_ports {clk rst_n scan_en test_mode}
-for { set chain 16 } { $chain < 23 } { incr chain } {
+for { set chain 16 } { $chain < 25 } { incr chain } {
   lappend core_ports "scan_in\[$chain\]" "scan_out\[$chain\]"
 }
 place_group $core_ports north [expr { $axi_start - 4.0 }] -1
 
 # North edge, AHB east of the AXI bus
-# The hclk flops take the last chain, 23, whose ends sit beside the AHB read
+# The hclk flops take the last chain, 25, whose ends sit beside the AHB read
 # data registers.
 set ahb_ports {hclk hresetn ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize
-               ahb_hready ahb_hwdata scan_in[23] scan_out[23] ahb_hrdata ahb_hreadyout ahb_hresp}
+               ahb_hready ahb_hwdata scan_in[25] scan_out[25] ahb_hrdata ahb_hreadyout ahb_hresp}
 place_group $ahb_ports north [expr { $axi_end + 4.0 }] 1
 
 # Partition scan chains
