@@ -56,13 +56,27 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
 
 # Clock tree and repair
+# The outbound SRAMs' clock pins are hung on the register tree after it is built, as in the
+# partition. The partitions' clock pins stay on the tree, which balances each by the insertion
+# delay of its timing view.
+export PRE_CTS_TCL = $(TOP_SCRIPTS)/sram_pre_cts.tcl
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+                  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 10
+export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS ?= 1
 
 # Routing
 # The top routes M2 to M7, and M8 and M9 carry only the power mesh.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# GDS
+# The partition's own GDS is merged in place of its abstract.
+PARTITION_GDS ?= $(PROJECT_ROOT)/build/flow/ibc_window/results/asap7/ibc_window/base/6_final.gds
+export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 # M8 and M9 resistance for drop analysis
 export PRE_FINAL_REPORT_TCL = $(TOP_SCRIPTS)/top_layer_rc.tcl
