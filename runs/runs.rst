@@ -110,3 +110,12 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - 0
      - deck clean
      - 1,993 um2, 51.2% used
+   * - ibc_window resized outline
+     - 4d6f002
+     - sign-off (PASS)
+     - +117.8
+     - 0
+     - +12.9
+     - 0
+     - deck clean
+     - 2,009 um2, 53.1% used

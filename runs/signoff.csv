@@ -2,15 +2,15 @@ name,figure,value
 ibc_window,bench_read_interval,3
 ibc_window,bench_read_latency,10
 ibc_window,bench_write_interval,6
-ibc_window,cell_area_um2,1992.97
-ibc_window,core_area_um2,20435.7
-ibc_window,die_area_um2,20435.7
+ibc_window,cell_area_um2,2009.24
+ibc_window,core_area_um2,19732.9
+ibc_window,die_area_um2,19732.9
 ibc_window,excepted_endpoints,0
 ibc_window,exceptions,4
-ibc_window,hold_slack_ns,0.011901
+ibc_window,hold_slack_ns,0.012871
 ibc_window,period_ns,1
-ibc_window,power_mw,61.8927
-ibc_window,setup_slack_ns,0.1147
+ibc_window,power_mw,61.9034
+ibc_window,setup_slack_ns,0.117842
 ibc_window,synth_cells,7391
 ibc_window,timed_endpoints,15802
-ibc_window,wire_length_um,184430
+ibc_window,wire_length_um,185064
