@@ -1,4 +1,4 @@
-include = "signoff/suni_ibc.limits.toml"
+include = ["signoff/suni_ibc.limits.toml", "signoff/suni_ibc.sources.toml"]
 design = "designs/suni_ibc.json"
 
 # The partition's views; CI points this at the views of its placed partition.
