@@ -58,10 +58,11 @@ export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
 # Clock tree and repair
 # The outbound SRAMs' clock pins are hung on the register tree after it is built, as in the
 # partition. The partitions' clock pins stay on the tree, which balances each by the insertion
-# delay of its timing view.
+# delay of its timing view. The skew bound keeps the port registers within the 30 ps of the
+# tree's mean arrival that the port budgets assume; unbounded, the builder spent 254 ps of skew.
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/sram_pre_cts.tcl
 export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-                  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+                  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 10
@@ -69,9 +70,12 @@ export SETUP_SLACK_MARGIN = 0
 export SKIP_REPORT_METRICS ?= 1
 
 # Routing
-# The top routes M2 to M7, and M8 and M9 carry only the power mesh.
+# The top routes M2 to M7, and M8 and M9 carry only the power mesh. Timing is repaired on the
+# global routes by the hook alone (the stock repair there is skipped).
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_repair.tcl
 
 # GDS
 # The partition's own GDS is merged in place of its abstract.
