@@ -1,6 +1,9 @@
 include = ["signoff/suni_ibc.limits.toml", "signoff/suni_ibc.sources.toml"]
 design = "designs/suni_ibc.json"
 
+# The flat top is about nine times the partition, so every tool gets twice its time.
+patience = 2
+
 # The partition's views; CI points this at the views of its placed partition.
 [vars]
 partition_views = "build/flow/ibc_window/views"
@@ -44,3 +47,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the top's chains are stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[10]", "ahb_hwdata[11]"]
+reason = "a transfer is taken when HTRANS[1] is set (NONSEQ or SEQ), so HTRANS[0] has no use; bits 10 and 11 are reserved in every register (the frame base keeps its low 12 bits at zero and the picture width has 10 bits), so no register stores them"
