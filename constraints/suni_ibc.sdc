@@ -46,7 +46,14 @@ if {$mode eq "func_off"} {
 }
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# The clock ports get no driver while the timing views are written (::timing_views set), because
+# the timing model would count that driver into every arc.
+set clock_ports [get_ports {clk hclk}]
+set data_inputs [get_ports -filter "direction == input" {rst_n hresetn eng* axi_* ahb_* scan_en test_mode scan_in*}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $data_inputs
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_ports
+}
 set_load 10 [all_outputs]
 
 # Derates

@@ -225,11 +225,10 @@ treated as a single transfer.
      - 1 in scan modes. It also opens the partition clamps
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 24, 24
-     - chain 4p+c is partition p's chain c. Chains 16 to 23 are the top's,
-       seven on ``clk`` and one on ``hclk``. Which of them is the ``hclk``
-       chain is still open (*suni-ibc specification*, section Scan). Every
-       chain inverts once per flop
+     - 26, 26
+     - chain 4p+c is partition p's chain c. Chains 16 to 24 are the top's
+       ``clk`` chains and chain 25 its ``hclk`` chain. Every chain inverts
+       once per flop
 
 
 Block format

@@ -1124,21 +1124,22 @@ flop along each chain. Clock gates are ``ICGx*`` cells with SE tied to
    * - 0 to 15 (4p + c)
      - chain c of partition p, through the top's clamps to ``scan_out``
      - ``clk``
-   * - 16 to 23
-     - top registers, seven chains on ``clk`` and one on ``hclk``
-     - ``clk``, ``hclk``
+   * - 16 to 24
+     - top registers, nine chains
+     - ``clk``
+   * - 25
+     - top registers
+     - ``hclk``
 
 The stitching shares the free chain ports out among the clocks in proportion
-to their flops, and takes the clocks in the order in which it meets their
-flops. So the scripts do not fix which of chains 16 to 23 is the ``hclk``
-chain, and the index must be fixed before the top's pin order is.
+to their flops, and gives the clock with most flops the lowest indices, so
+the ``hclk`` chain takes the last port, 25, beside the AHB pins.
 
 A partition's four chains hold about 800 flops each (3,210 registers at
-synthesis). The top has about 9,500 flops (an estimate from its first
-synthesis and the outbound rewrite), so its seven ``clk`` chains average over
-1,300 flops, above the planned 1,200. This is an open point for the scan
-stitching. Either the top gets more chains with the scan ports, or the limit
-for the top's chains is raised with a written reason.
+synthesis). The top has 10,269 flops at its floorplan, of which 101 are on
+``hclk``. Seven ``clk`` chains held about 1,400 flops each, so the top got two
+more scan ports, and its nine ``clk`` chains now hold 1,128 to 1,130 flops
+(run suni_ibc second route).
 
 SRAMs, clock gates and synchronizers sit behind wrappers. ASAP7's scan flops
 have no asynchronous reset, so every flop that needs a reset value is reset
