@@ -136,7 +136,7 @@ endif
 
 # Each level's rules are made once, however often this file is included for it.
 ifeq ($(filter $(LEVEL),$(TOOLS_LEVELS)),)
-TOOLS_LEVELS += $(LEVEL)
+TOOLS_LEVELS := $(TOOLS_LEVELS) $(LEVEL)
 $(eval $(call level_rules,$(LEVEL)))
 $(eval $(call equivalence_rules,$(LEVEL)))
 endif
