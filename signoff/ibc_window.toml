@@ -64,3 +64,10 @@ reason = "the partition's clock gates take scan_en and it has no asynchronous re
 [[goal]]
 figure = "die_area_um2"
 max = 19733.0
+
+# Partition bench at its own ports: response timing, drains and restarts
+[[extra_bench]]
+top = "ibc_window_tb"
+files = ["tb/ibc_tb_pkg.sv", "tb/ibc_window_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+timescale = "1ns/1ps"

@@ -2,8 +2,8 @@
 
 package ibc_tb_pkg;
 
-  // Sizes the testbench can hold (1920x1080 needs 30 x 17 CTUs)
-  localparam int MAX_CTU_COLUMNS = 32;
+  // Sizes the testbench can hold: every width that PIC_SIZE allows, and 20 CTU rows (1080 lines need 17)
+  localparam int MAX_CTU_COLUMNS = 127;
   localparam int MAX_CTU_ROWS = 20;
   localparam int MAX_CTUS = MAX_CTU_COLUMNS * MAX_CTU_ROWS;
   localparam int MAX_BLOCKS = MAX_CTUS * 256;
@@ -71,6 +71,9 @@ package ibc_tb_pkg;
     height_px = 8 * height_units;
     ctu_columns = (width_px + 63) / 64;
     ctu_rows = (height_px + 63) / 64;
+    if (ctu_columns > MAX_CTU_COLUMNS || ctu_rows > MAX_CTU_ROWS) begin
+      fail($sformatf("testbench: picture of %0d x %0d CTUs is larger than the model holds", ctu_columns, ctu_rows));
+    end
   endfunction
 
   // Z-scan order inside a CTU (16 x 16 blocks)

@@ -1193,13 +1193,19 @@ module suni_ibc_tb;
   // One transfer, address phase then data phase; aborted by hresetn
   task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               input logic [2:0] size, output logic [31:0] rdata, output bit error, output bit aborted);
+    @(posedge hclk);
+    #(drive_delay);
+    ahb_transfer_now(write, address, wdata, size, rdata, error, aborted);
+  endtask
+
+  // The same, with the address phase driven at once, so that the next hclk edge samples it
+  task automatic ahb_transfer_now(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                  input logic [2:0] size, output logic [31:0] rdata, output bit error, output bit aborted);
     int guard;
     bit first_error;
     aborted = 0;
     error = 0;
     rdata = 0;
-    @(posedge hclk);
-    #(drive_delay);
     if (!write) begin
       held_read_valid = 0;
     end
@@ -1380,6 +1386,15 @@ module suni_ibc_tb;
     repeat (cycles) @(posedge hclk);
     @(negedge hclk);
     hresetn = 1;
+  endtask
+
+  // Fabric reset that ends so that the next address phase falls on the given hclk edge after hresetn rises
+  task automatic fabric_reset_before(int edge_number);
+    fabric_reset(8);
+    if (edge_number > 1) begin
+      repeat (edge_number - 1) @(posedge hclk);
+      #(drive_delay);
+    end
   endtask
 
   // Wait until the bridge answers without ERROR
@@ -1924,6 +1939,18 @@ module suni_ibc_tb;
     end
     engines_run = 1;
     finish_frame("registers second frame", 1);
+
+    // The largest width PIC_SIZE takes, 127 CTUs, with the frame store just below the top of the address space
+    stage("widest picture");
+    watchdog_limit = now + 400000;
+    for (int n = 0; n < 4; n++) begin
+      write_gap_low[n] = 6;
+      write_gap_high[n] = 6;
+    end
+    configure(1016, 9, 40'hFF_FFE0_0000);
+    reg_expect(REG_PIC_SIZE, 32'hFFFF_FFFF, 32'h0009_03F8, "PIC_SIZE at the largest width");
+    start_frame();
+    finish_frame("8128 x 72", 1);
   endtask
 
   // Pipelined write then read: the read's address phase overlaps the write's data phase
@@ -2138,6 +2165,31 @@ module suni_ibc_tb;
       reg_expect(REG_PIC_SIZE, 32'hFFFF_FFFF, 32'h0, $sformatf("PIC_SIZE after core reset at cycle %0d of a write", k));
     end
 
+    // A read cut by a core reset ends with ERROR, or with OKAY and the value from before the reset, never
+    // with a value read while the core is in reset.
+    stage("Core reset in each cycle of a read across the bridge");
+    for (int k = 0; k <= transfer_cycles; k++) begin
+      reg_write(REG_PIC_SIZE, 32'h0011_0022 + k);
+      fork
+        begin
+          ahb_transfer(0, REG_PIC_SIZE, 0, 3'd2, data, error, aborted);
+          if (aborted) begin
+            fail($sformatf("read across the bridge with core reset at cycle %0d never ended", k));
+          end else if (!error && data !== 32'h0011_0022 + k) begin
+            fail($sformatf("read across the bridge with core reset at cycle %0d: OKAY with %h, expected ERROR or %h", k, data,
+                           32'h0011_0022 + k));
+          end
+        end
+        begin
+          @(posedge hclk);
+          wait_clk(k);
+          core_reset(16);
+        end
+      join
+      wait_bridge();
+      reg_expect(REG_PIC_SIZE, 32'hFFFF_FFFF, 32'h0, $sformatf("PIC_SIZE after core reset at cycle %0d of a read", k));
+    end
+
     stage("Fabric reset in each cycle of a write across the bridge");
     reg_write(REG_PIC_SIZE, 32'h0001_0001);
     for (int k = 0; k <= transfer_cycles; k++) begin
@@ -2173,6 +2225,49 @@ module suni_ibc_tb;
       join
       wait_bridge();
       check_reset_values($sformatf("both resets at cycle %0d of a read", k));
+    end
+
+    stage("Core reset falling before a write's address phase");
+    for (int k = 0; k < 10; k++) begin
+      fork
+        core_reset(16);
+        begin
+          wait_clk(k);
+          ahb_transfer(1, REG_PIC_SIZE, 32'h0033_0044, 3'd2, data, error, aborted);
+          if (!error || aborted) begin
+            fail($sformatf("write started %0d cycles after rst_n fell: error %0d aborted %0d, expected ERROR", k, error, aborted));
+          end
+        end
+      join
+      wait_bridge();
+      reg_expect(REG_PIC_SIZE, 32'hFFFF_FFFF, 32'h0, $sformatf("PIC_SIZE after a write started %0d cycles into core reset", k));
+    end
+
+    stage("Transfers whose address phase meets the end of a fabric reset");
+    reg_write(REG_PIC_SIZE, 32'h0005_0006);
+    for (int k = 0; k < 2; k++) begin
+      fabric_reset_before(k + 1);
+      ahb_transfer_now(1, REG_PIC_SIZE, 32'h0007_0008 + k, 3'd2, data, error, aborted);
+      if (error || aborted) begin
+        fail($sformatf("write with its address phase %0d hclk cycles after hresetn rose: error %0d aborted %0d", k + 1, error,
+                       aborted));
+      end
+      reg_expect(REG_PIC_SIZE, 32'hFFFF_FFFF, 32'h0007_0008 + k, "write kept across the end of a fabric reset");
+
+      fabric_reset_before(k + 1);
+      ahb_transfer_now(0, REG_PIC_SIZE, 0, 3'd2, data, error, aborted);
+      if (error || aborted || data !== 32'h0007_0008 + k) begin
+        fail($sformatf("read with its address phase %0d hclk cycles after hresetn rose: error %0d aborted %0d data %h", k + 1,
+                       error, aborted, data));
+      end
+
+      fabric_reset_before(k + 1);
+      ahb_transfer_now(1, REG_PIC_SIZE, 32'h0009_000A, 3'd0, data, error, aborted);
+      if (!error || aborted) begin
+        fail($sformatf("byte write with its address phase %0d hclk cycles after hresetn rose: error %0d aborted %0d, expected ERROR",
+                       k + 1, error, aborted));
+      end
+      reg_expect(REG_PIC_SIZE, 32'hFFFF_FFFF, 32'h0007_0008 + k, "byte write refused across the end of a fabric reset");
     end
 
     stage("Normal operation afterwards");
