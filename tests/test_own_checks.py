@@ -1,0 +1,198 @@
+#!/usr/bin/env python3
+"""Good and bad inputs of the IR margin check and the top floorplan check."""
+
+import os
+import subprocess
+import sys
+import unittest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+IR_SCRIPT = os.path.join(ROOT, "scripts", "check_ir_margin.py")
+FLOORPLAN_SCRIPT = os.path.join(ROOT, "scripts", "check_top_floorplan.py")
+
+# Top reports against the partition's, and the line that each bad one must print
+IR_FAULTS = {
+    "ir_top_over.json": "IR MARGIN FAIL: VDD_IBC: 3.088% at 1.25 times the power, over 3.0%",
+    "ir_top_missing_net.json": "IR MARGIN FAIL: VDD_IBC: the top report gives no drop for VDD_IBC",
+    "ir_top_unparsed.json": "cannot read the drop of VDD_IBC",
+    "ir_top_not_run.json": "the ir check was not run",
+    "ir_top_no_checks.json": "no checks in the report",
+    "ir_top_error.json": "the ir check ended as 'error', so it gave no drop",
+    "ir_top_twice.json": "VDD_IBC is reported twice",
+    "ir_top_no_drops.json": "the ir check lists no drop/NET item",
+}
+
+# Bad DEFs, whether the check runs with --routed, and the lines that each must print
+FLOORPLAN_FAULTS = {
+    "aspect": (False, ["FAIL outline is 1.2515:1", "FAIL component u_outbound.u_sram_high.u_macro reaches outside the die",
+                       "FAIL pin clk reaches outside the die", "FAIL u_outbound.u_sram_low.u_macro is not in the north band"]),
+    "outside": (False, ["FAIL component u_buffer4 reaches outside the die", "FAIL pin eng1_rd_valid reaches outside the die"]),
+    "aspect_near": (False, ["FAIL outline is 1.1938:1, more than 0.5% from 1.2:1"]),
+    "no_die": (False, ["has no units or no die area"]),
+    "orientation": (False, ["FAIL u_window2 has orientation N, not S"]),
+    "quarter": (False, ["FAIL u_window0 is not in the north-west quarter", "FAIL u_window1 is not in the south-west quarter"]),
+    "partition_name": (False, ["FAIL partitions are u_window0, u_window1, u_window2, u_window4, "
+                               "not u_window0, u_window1, u_window2, u_window3"]),
+    "partition_placed": (False, ["FAIL u_window1 is PLACED, not fixed"]),
+    "channel_wide": (False, ["FAIL the vertical channel is 14.008 um wide, over 12.0 um"]),
+    "channel_none": (False, ["FAIL the partitions meet or overlap across the vertical channel"]),
+    "channel_step": (False, ["FAIL u_window0 and u_window3 are not aligned"]),
+    "channel_cell": (False, ["FAIL u_buffer0 (BUFx2_ASAP7_75t_R) lies in the vertical channel"]),
+    "keepout_cell": (False, ["FAIL u_buffer1 (BUFx2_ASAP7_75t_R) lies in the monitor keep-out"]),
+    "keepout_rail": (False, ["FAIL supply net VDD has M1"]),
+    "keepout_via": (False, ["FAIL supply net VDD has M7"]),
+    "keepout_wire": (True, ["FAIL net scan_out[8] has M4"]),
+    "keepout_wire_edges": (False, [f"FAIL supply net {name} has {layer} at" for name, layer in (
+        ("KO_CAP_WEST", "M2"), ("KO_CAP_EAST", "M2"), ("KO_DEFAULT_WIDTH", "M3"), ("KO_RECT", "M2"), ("KO_POLYGON", "M3"))]),
+    "keepout_via_edges": (False, [f"FAIL supply net {name} has {layer} at" for name, layer in (
+        ("KO_LEF_VIA", "M7"), ("KO_RULE_VIA", "M5"), ("KO_RULE_VIA_WEST", "M5"), ("KO_RULE_VIA_COLUMN", "M5"),
+        ("KO_VIA_ROW", "M4"), ("KO_VIA_COLUMN", "M5"), ("KO_RECT_VIA", "M2"))]),
+    "keepout_signal_edges": (True, ["FAIL net ko_patch has M2 at", "FAIL net ko_patch_east has M2 at",
+                                    "FAIL net ko_virtual has M3 at", "FAIL net ko_taper has M3 at",
+                                    "FAIL pin scan_in[5] has M5 at", "FAIL u_buffer2 (BUFx2_ASAP7_75t_R) lies in the monitor keep-out",
+                                    "FAIL u_buffer3 (BUFx2_ASAP7_75t_R) lies in the vertical channel"]),
+    "many": (True, ["FAIL 1 more cells lie in the vertical channel", "FAIL 1 more cells lie in the monitor keep-out",
+                    "FAIL 1 more pins or nets have metal below M8 in the monitor keep-out",
+                    "FAIL 1 more nets are wired outside M2 to M7"]),
+    "pin_edge": (False, ["FAIL pin eng2_rd_valid at (0.150, 46.412) is not on the east edge"]),
+    "pin_half": (False, ["is on the west edge but not in its north half"]),
+    "pin_unknown": (False, ["FAIL pin debug_out has no place in the floorplan"]),
+    "pin_unplaced": (False, ["FAIL pin eng3_wr_ready is not placed"]),
+    "pin_clock": (False, ["FAIL pin clk at (250.188, 375.360) is on the north edge but not west of the AXI pins"]),
+    "pin_chain": (False, ["FAIL pin scan_in[4] at (32.028, 375.360) is not on the south edge"]),
+    "pin_layer": (False, ["FAIL pin eng1_rd_valid is on M6, not M4"]),
+    "sram_orientation": (False, ["FAIL u_outbound.u_sram_low.u_macro has orientation N, not FN"]),
+    "sram_centre": (False, ["FAIL u_outbound.u_sram_high.u_macro does not meet its pair at the die's centre line",
+                            "FAIL u_outbound.u_sram_low.u_macro does not meet its pair at the die's centre line"]),
+    "sram_height": (False, ["FAIL the outbound SRAMs do not stand at the same height"]),
+    "sram_missing": (False, ["FAIL 1 instances of fakeram_256x128, not 2"]),
+    "unplaced": (False, ["FAIL component u_buffer0 is not placed"]),
+    "unknown_via": (True, ["FAIL net eng0_wr_valid: cannot read 'VIA_NOSUCH' in its wiring"]),
+    "layer_m1": (True, ["FAIL net eng0_wr_valid is wired on M1"]),
+    "layer_m8": (True, ["FAIL net eng0_wr_valid is wired on M8, V7"]),
+    "supply_signal": (True, ["FAIL special net clk_mesh (CLOCK) uses M8 or M9"]),
+    "unrouted": (True, ["FAIL the DEF has no signal wiring"]),
+}
+
+# Layouts that keep every rule, and lines of their report
+FLOORPLAN_PASSES = {
+    "good": ["die 450.532 x 375.510 um, 1.1998:1", "vertical channel 10.008 um", "horizontal channel 10.008 um",
+             "keep-out (212.766, 0.000) to (237.766, 25.000): 0 cells, 0 pins or nets below M8",
+             "pins: 2 east, 9 north, 3 south, 2 west",
+             "outbound SRAMs: u_outbound.u_sram_high.u_macro N, u_outbound.u_sram_low.u_macro FN"],
+    "channel_at_limit": ["vertical channel 12.000 um"],
+}
+
+
+def run(*arguments):
+    result = subprocess.run([sys.executable, *arguments], capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+def floorplan_lefs():
+    platform = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
+    lefs = [os.path.join(platform, name) for name in
+            ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x128.lef")]
+    lefs.append(os.path.join(CASES, "top_floorplan_ibc_window.lef"))
+    return lefs
+
+
+class IrMarginTest(unittest.TestCase):
+    def test_good_reports_pass(self):
+        status, output = run(IR_SCRIPT, os.path.join(CASES, "ir_partition.json"), os.path.join(CASES, "ir_top.json"))
+        self.assertEqual(status, 0, output)
+        self.assertIn("IR MARGIN PASS", output)
+        self.assertIn("rail       partition %     top %     sum %   x1.25 %   limit %  verdict", output)
+        self.assertIn("VDD                  -    1.5000    1.5000    1.8750      3.00  ok", output)
+        self.assertIn("VDD_IBC         0.1701    1.8000    1.9701    2.4627      3.00  ok", output)
+        self.assertIn("VSS             0.1706    1.9000    2.0706    2.5882      3.00  ok", output)
+
+    def test_drop_at_the_limit_passes(self):
+        status, output = run(IR_SCRIPT, os.path.join(CASES, "ir_partition.json"), os.path.join(CASES, "ir_top_at_limit.json"))
+        self.assertEqual(status, 0, output)
+        self.assertIn("VDD_IBC         0.1701    2.2299    2.4000    3.0000      3.00  ok", output)
+
+    def test_bad_reports_fail(self):
+        for name, expected in IR_FAULTS.items():
+            with self.subTest(name):
+                status, output = run(IR_SCRIPT, os.path.join(CASES, "ir_partition.json"), os.path.join(CASES, name))
+                self.assertEqual(status, 1, output)
+                self.assertIn(expected, output)
+                self.assertNotIn("IR MARGIN PASS", output)
+
+    def test_missing_report_fails(self):
+        status, output = run(IR_SCRIPT, os.path.join(CASES, "ir_partition.json"), os.path.join(CASES, "ir_no_such_report.json"))
+        self.assertEqual(status, 1, output)
+        self.assertIn("cannot read the report", output)
+
+    def test_partition_supply_name_is_required(self):
+        status, output = run(IR_SCRIPT, os.path.join(CASES, "ir_partition.json"), os.path.join(CASES, "ir_top.json"),
+                             "--partition-supply", "VDD_IBC")
+        self.assertEqual(status, 1, output)
+        self.assertIn("the partition report gives no drop for VDD_IBC", output)
+
+
+class TopFloorplanTest(unittest.TestCase):
+    def setUp(self):
+        missing = [path for path in floorplan_lefs() if not os.path.isfile(path)]
+        self.assertFalse(missing, f"LEF files missing (FLOW_HOME is {os.environ.get('FLOW_HOME')!r}): {missing}")
+
+    def check(self, name, routed):
+        arguments = [FLOORPLAN_SCRIPT, os.path.join(CASES, f"top_floorplan_{name}.def"), "--lef", *floorplan_lefs()]
+        return run(*arguments, *(["--routed"] if routed else []))
+
+    def test_good_layouts_pass(self):
+        for name, lines in FLOORPLAN_PASSES.items():
+            for routed in (False, True):
+                with self.subTest(name, routed=routed):
+                    status, output = self.check(name, routed)
+                    self.assertEqual(status, 0, output)
+                    self.assertIn("top floorplan check: pass", output)
+                    for line in lines:
+                        self.assertIn(line, output)
+        status, output = self.check("good", True)
+        self.assertIn("routing: 6 of 6 signal nets wired, 0 outside M2 to M7", output)
+
+    def test_bad_layouts_fail(self):
+        for name, (routed, lines) in FLOORPLAN_FAULTS.items():
+            with self.subTest(name):
+                status, output = self.check(name, routed)
+                self.assertEqual(status, 1, output)
+                for line in lines:
+                    self.assertIn(line, output)
+
+    def test_long_lists_are_shortened(self):
+        lists = (("lies in the vertical channel", "FAIL 1 more cells lie in the vertical channel"),
+                 ("lies in the monitor keep-out", "FAIL 1 more cells lie in the monitor keep-out"),
+                 ("has M1 at", "FAIL 1 more pins or nets have metal below M8 in the monitor keep-out"),
+                 ("is wired on M1", "FAIL 1 more nets are wired outside M2 to M7"))
+        for name, more in (("ten", False), ("many", True)):
+            with self.subTest(name):
+                status, output = self.check(name, True)
+                self.assertEqual(status, 1, output)
+                lines = output.splitlines()
+                for item, summary in lists:
+                    self.assertEqual(sum(item in line for line in lines), 10, item)
+                    self.assertEqual(summary in lines, more, summary)
+                if not more:
+                    self.assertEqual([line for line in lines if " more " in line], [])
+
+    def test_signal_wiring_waits_for_routing(self):
+        status, output = self.check("keepout_wire", False)
+        self.assertEqual(status, 0, output)
+        self.assertIn("signal nets not checked before routing", output)
+
+    def test_lef_is_required(self):
+        status, output = run(FLOORPLAN_SCRIPT, os.path.join(CASES, "top_floorplan_good.def"))
+        self.assertEqual(status, 2, output)
+        self.assertIn("--lef", output)
+
+    def test_missing_def_fails(self):
+        status, output = self.check("no_such_layout", False)
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL missing input", output)
+
+
+if __name__ == "__main__":
+    unittest.main()
