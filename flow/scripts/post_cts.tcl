@@ -95,34 +95,44 @@ foreach entry $::sram_clock_pins {
 global_connect
 detailed_placement
 
-# Scan enable tree
-# Both modes hold scan_en constant, so the timer gives its nets no slew, and timing repair is free
-# to hang a dozen clock gates spread over 100 um on one INVx1 (360 ps at their SE, over the
-# library's 320 ps). The tree is repaired here with the case analysis lifted, with a margin for
-# routing, and is then kept out of later repair.
-unset_case_analysis [get_ports scan_en]
+# Test control trees
+# Every mode holds scan_en and test_mode constant, so the timer gives their nets no slew, and
+# timing repair is free to hang a dozen clock gates spread over 100 um on one INVx1 (360 ps at
+# their SE, over the library's 320 ps). At the top, test_mode reached the four partitions and
+# their clamps unbuffered (1.28 ns). The trees are repaired here with the case analysis lifted,
+# with a margin for routing, and are then kept out of later repair.
+set test_ports {}
+foreach name {scan_en test_mode} {
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]] > 0} {
+    lappend test_ports $name
+  }
+}
+unset_case_analysis [get_ports $test_ports]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 10
 
-set tree_nets [list [[$block findBTerm scan_en] getNet]]
-set tree_cells 0
-for {set next 0} {$next < [llength $tree_nets]} {incr next} {
-  set net [lindex $tree_nets $next]
-  $net setDoNotTouch 1
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    if {$output ne "NULL"} {
-      $inst setDoNotTouch 1
-      lappend tree_nets $output
-      incr tree_cells
+foreach name $test_ports {
+  set tree_nets [list [[$block findBTerm $name] getNet]]
+  set tree_cells 0
+  for {set next 0} {$next < [llength $tree_nets]} {incr next} {
+    set net [lindex $tree_nets $next]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        $inst setDoNotTouch 1
+        lappend tree_nets $output
+        incr tree_cells
+      }
     }
   }
+  utl::info FLW 744 "$name tree of $tree_cells buffers and [llength $tree_nets] nets kept as repaired"
 }
-utl::info FLW 744 "scan_en tree of $tree_cells buffers and [llength $tree_nets] nets kept as repaired"
 detailed_placement
 
 # Constraints again
