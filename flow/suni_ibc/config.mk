@@ -65,8 +65,13 @@ export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_
                   -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -max_skew 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
-export HOLD_SLACK_MARGIN ?= 10
+export HOLD_SLACK_MARGIN ?= 15
 export SETUP_SLACK_MARGIN = 0
+# Every repair keeps a fifth of the slew and capacitance limits in hand, because the global
+# routes over the partitions come out longer than the placement's estimates, and the repair on
+# the global routes is skipped. With none, 35 pins missed their slew limit after routing.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SKIP_REPORT_METRICS ?= 1
 
 # Routing
