@@ -64,8 +64,8 @@ def main():
     half_pad = arguments.pad / 2.0
 
     # Feed points under each pad
-    # A pad covers a 16 um square of the mesh, so each strap of its net under the pad gets three
-    # points across the pad rather than one at the bump centre.
+    # A pad covers a 16 um square of the mesh, so each strap of its net under the pad gets five
+    # points along the pad rather than one at the bump centre.
     sources = {net: [] for net in SUPPLY_NETS}
     failures = []
     rows = [row for row in csv.reader(line for line in open(arguments.bumps) if not line.startswith("#"))]
@@ -84,7 +84,7 @@ def main():
             if y2 < y - half_pad or y1 > y + half_pad:
                 continue
             centre = (x1 + x2) / 2.0
-            for offset in (-half_pad / 2.0, 0.0, half_pad / 2.0):
+            for offset in (-0.75 * half_pad, -0.375 * half_pad, 0.0, 0.375 * half_pad, 0.75 * half_pad):
                 point_y = min(max(y + offset, y1), y2)
                 sources[net].append((centre, point_y))
             found += 1

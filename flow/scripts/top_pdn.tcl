@@ -68,7 +68,7 @@ pdngen
 # second pdngen run over the drawn shapes adds the M7-M8 and M8-M9 vias.
 pdngen -reset
 
-set mesh_width 1.6
+set mesh_width 2.4
 set mesh_step 3.125
 set segment_gap 2.0
 set core [$block getCoreArea]
