@@ -98,7 +98,8 @@ picture-ibc_window:
 
 # CI
 # A clean run in its own folder, from synthesis through placement on four threads, then the
-# placed checks, the scan chains, the equivalence check of the placed netlist and the early sign-off.
+# placed checks, the scan chains, the equivalence check of the placed netlist and the early sign-off,
+# and for the top its synthesis, the power intent on its netlist and its early sign-off.
 CI_FLOW_BUILD = $(CURDIR)/build/flow/ci
 CI_SETTINGS = FLOW_BUILD=$(CI_FLOW_BUILD) NUM_CORES=4
 
@@ -113,5 +114,7 @@ ci-flow:
 	$(MAKE) -f $(CURDIR)/flow/flow.mk $(CI_SETTINGS) early-ibc_window
 	$(MAKE) -f $(CURDIR)/flow/flow.mk $(CI_SETTINGS) views-placed-ibc_window
 	$(MAKE) -f $(CURDIR)/tools/tools.mk LEVEL=suni_ibc $(CI_SETTINGS) PARTITION_VIEWS=$(CI_FLOW_BUILD)/ibc_window/views_placed synth-suni_ibc
+	$(MAKE) -f $(CURDIR)/flow/handoff.mk $(CI_SETTINGS) PARTITION_VIEWS=$(CI_FLOW_BUILD)/ibc_window/views_placed \
+	  UPF_DESIGN=$(CI_FLOW_BUILD)/suni_ibc/synth/suni_ibc.v check-upf handoff-cases
 	cd $(CURDIR) && $(SIGNOFF) run signoff/suni_ibc.toml -j 4 -D partition_views=build/flow/ci/ibc_window/views_placed \
 	  --early build/flow/ci/suni_ibc/synth/suni_ibc.v --out build/signoff/suni_ibc.early
