@@ -891,11 +891,13 @@ degrees failed at global routing for that reason.
 
 The width is set by the south row and the east columns: 8 x (16.72 + 3) um
 for the row, 6 um of gap and 2 x 16.72 + 3 um for the columns, about 200.2 um
-and 200.232 um on the grid. The height of 102.06 um (378 rows) was chosen from the first run to the
-clock tree so that cells, taps and SRAMs reach 53% of the core. The trial run
-gave 52.4% placed and 52.8% after routing (`Cells and area`_). The west edge
-above the south row has 58 um for the 413 own pins, which need about 40 um at
-two M4 tracks a pin.
+and 200.232 um on the grid. The height was first 102.06 um (378 rows), from
+the first run to the clock tree. Clock gating then took out the hold
+multiplexers, and the routed trial used 51.2% of that core (run *ibc_window
+clock gating*). The outline was sized again from it at RTL freeze: 378 x 51.2
+/ 53 gives 365 rows, 98.55 um, and the final layout uses 53.06% (run
+*ibc_window resized outline*). The west edge above the south row has 56 um for
+the 413 own pins, which need about 40 um at two M4 tracks a pin.
 
 Bands
 -----
@@ -915,8 +917,8 @@ response mux. Partitions 0 and 2 serve engines 1 and 3, which sit on their own
 edges.
 
 The chip's process monitor takes a 25 x 25 um keep-out at the middle of the
-south edge, with no cells and no routing below M8. The south band is 69.4 um,
-set by the outline's aspect ratio, so 44.4 um remain above the keep-out for
+south edge, with no cells and no routing below M8. The south band is 76.41 um,
+set by the outline's aspect ratio, so 51.4 um remain above the keep-out for
 the partition 1 to engine 2 traffic (193 response and 15 request signals).
 There M4 (48 nm pitch) and M6 (64 nm pitch) give about 1,600 horizontal
 tracks.
@@ -930,10 +932,24 @@ Die size
 --------
 
 The outline follows from the partition's abstract. With the 200.232 x
-102.06 um partition the bands and channel give 450.532 um (20 + 2 x 200.232 +
-10 + 20, on the site grid) by 341.1 um (35 + 2 x 102.06 + 10 + 92). That is
+98.55 um partition the bands and channel give 450.532 um (20 + 2 x 200.232 +
+10 + 20, on the site grid) by 334.1 um (35 + 2 x 98.55 + 10 + 92). That is
 lower than the 375.4 um that 1.2:1 needs, so the south band grows from 35 to
-69.4 um, where the keep-out pinches. The die is 450.532 x 375.510 um (1.200:1).
+76.41 um, where the keep-out pinches. The die is 450.532 x 375.510 um
+(1.200:1).
+
+.. list-table:: Die areas at RTL freeze
+   :header-rows: 1
+
+   * - level
+     - outline
+     - area
+   * - partition ``ibc_window``
+     - 200.232 x 98.55 um
+     - 19,733 um2
+   * - top ``suni_ibc``
+     - 450.532 x 375.510 um
+     - 169,179 um2
 
 Layers and power grid
 ---------------------

@@ -31,3 +31,19 @@ build folder) and are not part of the flow.
 
 Placement looked better, but the global routes were slower and took two thirds more hold buffers,
 so the margin was dropped.
+
+Port margin
+-----------
+
+A third attempt gave only the ``clk`` port budgets 100 ps more at placement (engine ports 500 ps
+in place of 400, AXI ports 600 in place of 500), since only port paths lack the credit for common
+clock path. Placement met that tighter budget within 36.2 ps (about +64 ps at the real budgets),
+and global routing ended at -97.1 ps after its repair, against -130.6 ps without. But the
+placement was more crowded. Detailed routing took 21 minutes and ended with 5 violations, and
+extraction stopped on four shorts::
+
+    [WARNING RCX-0572] Net net10594 touches metal of another net.
+    [ERROR RCX-0577] 4 faults of the layout; no parasitics are kept.
+
+The margin was dropped as well. The engine port paths stay with the placer, and their miss is
+left to the routed layout.

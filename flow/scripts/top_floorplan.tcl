@@ -23,10 +23,10 @@
 #   height = 35 + 2 x 118 + 10 + 92  = 373.0, too low for 452 / 1.2 = 376.7
 #   south band 38.7, die 452.0 x 376.7
 #
-# Partition of 200.232 x 102.06 (its first placed abstract):
+# Partition of 200.232 x 98.55 (its outline at RTL freeze):
 #   width  = 20 + 2 x 200.232 + 10 + 20  = 450.5 (450.532 on the site grid)
-#   height = 35 + 2 x 102.06 + 10 + 92   = 341.1, too low for 450.5 / 1.2 = 375.4
-#   south band 69.4, die 450.532 x 375.510
+#   height = 35 + 2 x 98.55 + 10 + 92    = 334.1, too low for 450.5 / 1.2 = 375.4
+#   south band 76.41, die 450.532 x 375.510
 
 global floorplan
 
