@@ -124,11 +124,13 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[25]}]
 # rst_n and hresetn are asynchronous at the pins and sampled by their two-flop synchronizers.
 set_input_delay {*}$core_outside 0 [get_ports rst_n]
 set_input_delay {*}$fabric_outside 0 [get_ports hresetn]
-# The core reset pin gets a bound of one core period to its first stage, and no hold check.
+# The core reset pin gets a bound of one core period to its first stage.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins u_core_reset?meta*/D]
+# The core reset pin is asynchronous, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
-# The fabric reset pin gets the same bound to its own first stage, and no hold check.
+# The fabric reset pin gets the same bound to its own first stage.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports hresetn] -to [get_pins u_hclk_reset?meta*/D]
+# The fabric reset pin is asynchronous, so it has no hold check.
 set_false_path -hold -from [get_ports hresetn]
 
 # Register bridge crossings
@@ -139,19 +141,23 @@ set_false_path -hold -from [get_ports hresetn]
 set request_sync [get_pins u_regs?u_bridge?u_request_sync?meta*/D]
 # Request into the clk domain, at its synchronizer's first stage
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks hclk] -to $request_sync
+# The request crosses between asynchronous clocks, so it has no hold check.
 set_false_path -hold -from [get_clocks hclk] -to $request_sync
 
 set held_request [get_cells {u_ahb_slave?bridge_address* u_ahb_slave?bridge_write*}]
 # Held address, write flag and write data, from the hclk registers that hold them
 set_max_delay 1000 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+# The held request fields cross between asynchronous clocks, so they have no hold check.
 set_false_path -hold -from $held_request -to [get_clocks clk]
 
 set acknowledge_sync [get_pins {u_ahb_slave?u_acknowledge_sync?meta*/D u_ahb_slave?u_core_reset_sync?meta*/D}]
 # Acknowledge and core reset flag into the hclk domain, at their synchronizers' first stages
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
+# The acknowledge and reset flag cross between asynchronous clocks, so they have no hold check.
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
 set held_response [get_cells u_regs?u_bridge?bridge_read_data*]
 # Held read data, from the clk registers that hold it
 set_max_delay 1000 -ignore_clock_latency -from $held_response -to [get_clocks hclk]
+# The held read data crosses between asynchronous clocks, so it has no hold check.
 set_false_path -hold -from $held_response -to [get_clocks hclk]

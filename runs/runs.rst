@@ -119,3 +119,39 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - 0
      - deck clean
      - 2,009 um2, 53.1% used
+   * - suni_ibc second route
+     - a715188
+     - detailed route
+     - -130.6 (global route)
+     - -4.9
+     - +8.0
+     - none without free tracks
+     - 0 router markers
+     - 36,000 cells before the tree
+   * - suni_ibc port regions
+     - after a715188
+     - placement
+     - -533.7
+     - -149.5
+     - not read
+     - not run
+     - not run
+     - same outline
+   * - suni_ibc placement margin
+     - after a715188
+     - global route; then detailed route with 5 markers (port margin)
+     - -195.2 (global route); -97.1 (port margin)
+     - -9.8; -4.4
+     - +9.2; -4.7
+     - not read
+     - 5 router markers, 4 shorts (port margin)
+     - same outline
+   * - suni_ibc first sign-off
+     - a715188
+     - sign-off (stopped in DRC)
+     - -65.5
+     - -1.54
+     - -2.1
+     - 0
+     - DRC not finished
+     - die 169,179 um2
