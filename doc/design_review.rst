@@ -98,9 +98,12 @@ Bench runs are runs of the top's testbench, named by their plusarg
      - A separate clock enable bit. Power-up is clock on, restart held,
        restart off, clamps off, and power-down the reverse. POWER resets to
        clamp, restart and clock on.
-     - bench runs ``+test=power`` (power cycle in mid-traffic) and ``+test=resets`` (restarts and resets at their minimum
-       lengths), four-state power-down and power-up
-       simulation on the final netlist (planned)
+     - bench runs ``+test=power`` (power cycle in mid-traffic) and
+       ``+test=resets`` (restarts and resets at their minimum lengths), the
+       four-state power-down and power-up simulation on the final netlists
+       (``make -f tools/netlist_sim.mk netsim``: each partition alone and all
+       four, outputs and state forced unknown while off, run *netlist
+       simulations*)
    * - R7
      - In a 1080-line picture the last CTU row ends after 56 lines. The engine
        skipped z-blocks 168 to 175 there, the in-order check discarded block
@@ -120,19 +123,20 @@ Bench runs are runs of the top's testbench, named by their plusarg
        partition chain.
      - medium
      - Clamp = POWER.clamp AND NOT ``test_mode``.
-     - scan shift simulation through every chain on the final netlist
-       (planned)
+     - scan shift simulation through every chain of both final netlists, also
+       with every clamp flop held at 1 (``netsim``, run *netlist
+       simulations*)
    * - R9
      - The outline was to be sized from the synthesized area at 53%. Scan
        flops, growth to routing and about five hold buffers on each of 888
        SRAM inputs gave 56 to 58% on the final layout.
      - medium
      - The outline is fixed at RTL freeze from a trial run to routing, not
-       from the synthesized area. The trial run set it at 200.232 x 102.06 um
-       (20,436 um2).
-     - run *ibc_window trial placement* (52.4% placed, 52.8% after routing on
-       the 200.232 x 102.06 um outline), the utilization script on the final
-       layout (planned)
+       from the synthesized area. It is 200.232 x 98.55 um (19,733 um2), sized
+       from the routed trial with clock gating.
+     - runs *ibc_window clock gating* (51.2% on 378 rows) and *ibc_window
+       resized outline* (53.06% on 365 rows, by the utilization script on the
+       final layout), and the die-area goal in the partition's sign-off
    * - R10
      - With the bump grid anchored at the keep-out, partitions 1 and 2 sit
        under two bump rows with three VDD_IBC bumps each, about 21 mA a bump.
@@ -143,7 +147,9 @@ Bench runs are runs of the top's testbench, named by their plusarg
        VDD_IBC share of the partition bumps is set from the first IR run. The
        split is 0.3% in the partition and 2.1% in the top at the workload's
        power. The final die puts four VDD_IBC bumps over each partition.
-     - static IR analysis at both levels with the bump sources (planned)
+     - static drop at both levels, the top's fed at the bumps (runs *suni_ibc
+       first sign-off* and *suni_ibc final sign-off*), and the drop at 1.25
+       times the power summed over both levels (``scripts/check_ir_margin.py``)
    * - S1
      - With slot = CTU column mod 4, writes stalled at every row change for
        common widths. At W = 30, engine 0's first CTU of row 4 evicted row 0's

@@ -571,7 +571,9 @@ An ERROR response takes the usual two cycles (``ahb_hresp`` high with
   end of that reset has crossed to ``hclk``'s side, up to about five ``hclk``
   cycles after ``rst_n`` rises;
 * a transfer in progress when the core reset begins, whose write may or may
-  not have taken effect before the reset cleared it.
+  not have taken effect before the reset cleared it. A read whose data had
+  already crossed to ``hclk``'s side when the reset began completes with OKAY
+  and that data, which is the register's value from before the reset.
 
 The slave's reset follows ``hresetn`` through a two-flop synchronizer. While
 it is active and no transfer is presented, ``ahb_hreadyout`` is 1 and
