@@ -529,7 +529,7 @@ and no burst crosses a 4 KiB boundary. ``wstrb`` is all ones, except in the
 bursts that a disable sends for a partial group of n blocks (`Enable, frame
 start and disable`_). Those have just enough beats for the blocks received
 (n/2 luma beats and n/4 chroma beats, rounded up), and their last beat strobes
-only the bytes of those blocks. Its bytes without strobe are 0.
+only the bytes of those blocks.
 
 A group's bursts are issued once its last block inside the picture has been
 accepted, or at a disable. Bursts of different groups and engines, and the

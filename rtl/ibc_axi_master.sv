@@ -322,14 +322,7 @@ module ibc_axi_master (
   assign finish_chroma = burst_chroma;
 
   // W register
-  // Lanes without strobe are sent as zeros. A short burst's last beat comes from SRAM words that
-  // may never have been written, and the payload must carry no unknown.
   logic [3:0] strobe_quarters;
-  logic [3:0] land_strobe;
-  logic [255:0] land_mask;
-
-  assign land_strobe = land_last ? burst_strobe : 4'b1111;
-  assign land_mask = {{64{land_strobe[3]}}, {64{land_strobe[2]}}, {64{land_strobe[1]}}, {64{land_strobe[0]}}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -348,9 +341,9 @@ module ibc_axi_master (
       axi_wlast <= 1'b0;
       strobe_quarters <= '0;
     end else if (land_ok) begin
-      axi_wdata <= land_data & land_mask;
+      axi_wdata <= land_data;
       axi_wlast <= land_last;
-      strobe_quarters <= land_strobe;
+      strobe_quarters <= land_last ? burst_strobe : 4'b1111;
     end
   end
 
