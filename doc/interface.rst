@@ -543,7 +543,10 @@ else changes.
 
 The payload outputs (``awaddr``, ``awlen``, ``wdata``, ``wstrb``, ``wlast``)
 carry no value of interest while their valid is low, but never carry an unknown
-after reset.
+after reset, with one exception. In the last beat of a burst that a disable
+sends for a partial group, the ``wdata`` bytes without strobe come from
+outbound buffer words that may never have been written, and can be unknown in
+simulation (random in silicon).
 
 
 AHB-Lite port
