@@ -28,11 +28,26 @@ the AXI write lanes masked in the RTL. Four layouts of that state did not route.
      - -258.2 ps (-471.7 before its repair)
      - 23,156 markers at the first pass (15,131 M6 shorts), 11,004 left, unrouted nets
 
-The first routed top (1.6 um mesh) had no marker after three minutes. The wider straps leave the
-same M7 and M6 grid, so we have no direct explanation for the M6 shorts. But every layout with
-them routed badly, so the mesh went back to 1.6 um. Repeaters at placement crowded the bands
-next to the partitions, so long nets are left to the repair as before.
+Two more trials of the masked RTL went back to the 1.6 um mesh:
 
-The engine 1 ports set the setup slack in every trial. With the masked AXI lanes the placement
-moved, and engine 1's write port registers sit about 440 um of wire from its pins. That made
-its paths 100 ps worse at global route than in the first route.
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - global route (setup after its repair)
+     - detailed route
+   * - masked RTL, 1.6 um mesh
+     - -150.9 ps
+     - 22,035 markers at the first pass (15,527 M6 shorts), 9,870 left
+   * - as above, with the engine control inputs 100 ps late at placement
+     - -190.4 ps
+     - 798 markers left, four shorts stopped the extraction
+
+Without the mask, both meshes routed clean (the first route with 1.6 um, and the first trial
+above with 2.4 um), and with it no mesh or placement setting did. The masking puts 256 gates
+next to the AXI pins in the crowded middle of the north band (146% of routing capacity there at
+global route). So the mask was taken back, and the 2.4 um mesh stays. The layout of the 2.4 um
+trial (old RTL) is the top's final layout; the committed files rebuild it.
+
+The engine 1 ports set the setup slack in every trial. The placement puts engine 1's write port
+registers next to the progress counters, about 440 um of wire from its pins.
