@@ -116,7 +116,7 @@ check-bumps:
 # final database fails the hand-off. The power-down simulation log is taken when there is one.
 # The files are gathered in a folder of their own and move up into the hand-off only when all are
 # there, so that a failed run leaves no hand-off that looks whole.
-NETSIM_LOGS ?= $(wildcard $(CURDIR)/build/netsim/*.log)
+NETSIM_LOGS ?= $(wildcard $(CURDIR)/build/netsim/top/power-off-*.log)
 HANDOFF_PART = $(HANDOFF)/incomplete
 
 .PHONY: handoff
