@@ -75,7 +75,7 @@ signoff-partition:
 signoff-top:
 	$(MAKE) -f tools/tools.mk LEVEL=suni_ibc FROM=floorplan finish-suni_ibc
 	python3 scripts/check_top_floorplan.py $(TOP_RESULTS)/6_final.def --routed --lef $(TOP_LEFS)
-	python3 scripts/check_vt_share.py $(TOP_RESULTS)/6_final.v
+	python3 scripts/check_vt_share.py $(TOP_RESULTS)/6_final.v --macros fakeram_256x128 ibc_window
 	python3 scripts/bump_sources.py flow/suni_ibc/bumps.csv $(TOP_RESULTS)/6_final.def --output $(BUILD)/suni_ibc.sources.toml
 	cmp $(BUILD)/suni_ibc.sources.toml signoff/suni_ibc.sources.toml
 	signoff run signoff/suni_ibc.toml -j $(JOBS)
