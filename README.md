@@ -6,76 +6,76 @@ engines are encoding, answers their block-vector reads with a 4x4 luma block and
 every read until the region it touches has been written, and copies every reconstructed block to
 the frame store over a 256-bit AXI4 write master. It is built in ASAP7 at 1.0 GHz as a top level,
 `suni_ibc`, and one hardened partition, `ibc_window`, placed four times on the switchable supply
-VDD_IBC. Each partition holds one engine's window in twelve 256x64 SRAMs; the top holds the engine
+VDD_IBC. Each partition holds one engine's window in twelve 256x64 SRAMs. The top holds the engine
 ports with their checks, the progress counters and slot tags, the response crossbar, the isolation
 clamps, an AHB-Lite register port and the outbound buffer of two 256x128 SRAMs.
 
-![Top level after placement: the four partitions 2x2, the outbound SRAM pair in the north band](doc/images/suni_ibc_placed.png)
+![Final top layout: the four partitions 2x2, the outbound SRAM pair in the north band, the monitor keep-out at the south edge](doc/images/suni_ibc_small.png)
 
-The picture shows the top after placement (run suni_ibc local check copies): the partitions 2x2
-with their 10 um channels, the two outbound SRAMs at the middle of the north band, and the
-top's cells in the bands. `doc/images/` also holds the partition's routed layout and the top's
-power grid. The pictures are drawn by `flow/scripts/layout_picture.tcl` from the placed or
-routed DEF.
+The picture shows the routed top (run suni_ibc final sign-off), drawn by
+`flow/scripts/layout_picture.tcl` from the final DEF. `doc/images/` also holds larger pictures of
+both final layouts and of the top's power grid.
 
-The design is **not signed off**. The partition `ibc_window` passes the whole sign-off (SIGNOFF
-PASS in run ibc_window full sign-off 2), though its utilization misses the 53% target; the top has
-been placed but not yet routed, so it has no sign-off run.
+The design is **not signed off**. The partition `ibc_window` passes its whole sign-off (SIGNOFF
+PASS, run ibc_window resized outline). The top reaches GDS and passes LVS, equivalence,
+crossings and the clock checks, but misses setup by 60.5 ps, 42 pins miss the slew limit, the
+VSS drop is over the top's share, and its DRC run did not finish. Every miss stands in
+`signoff/pending` with its figure and cause.
+
+RTL freeze is declared at commit 43ebb91 (the last RTL change, which took back the zeroed AXI
+write lanes). A later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz | partition routed: +114.7 ps; top placed: +34.2 ps, TNS 0 (a second seed: -56.5 ps) | ibc_window full sign-off 2; suni_ibc local check copies |
-| hold at FF | met | partition routed: +11.9 ps; top: not routed | ibc_window full sign-off 2 |
-| AHB-Lite clock, scan shift | 400 MHz asynchronous; 100 MHz | constrained by mode; partition shift mode passes sign-off timing | ibc_window full sign-off 2 |
-| uncertainty | 30 ps setup, 8 ps hold | in the constraints; sign-off `sdc` passes at both levels (top: early check) | ibc_window full sign-off 2; CI |
-| port budgets | engines 400 ps, AXI 500 ps, AHB 1.1 ns | in the constraints; top early `sdc` check passes in all three modes | CI |
-| modes | func, func_off, shift | partition func and shift pass; top checked by the early run only | as above |
-| SLVT share | at most 25% of cells | partition 0.1%; top 5.1% at placement | ibc_window clock gating; suni_ibc local check copies |
-| partition utilization | 53% | 51.2% (outline sized before clock gating) | ibc_window clock gating |
-| top outline | 1.2:1, channels at most 12 um | 450.532 x 375.510 um (1.200:1), channels 10.0 um, no cells in channels or keep-out | suni_ibc local check copies |
-| static drop at 1.25x the full-rate power | 3% a rail, shared 0.375% partition / 2.625% top | partition 0.17% VDD, 0.17% VSS at the workload's own power (limit 0.3%); top not run | ibc_window full sign-off 2 |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz | partition +117.8 ps; top -60.5 ps (223 endpoints, engine 1 ports); flat -57.7 ps | ibc_window resized outline; suni_ibc final sign-off |
+| hold at FF | met | partition +12.9 ps; top +8.6 ps; flat +4.5 ps | as above |
+| AHB-Lite clock, scan shift | 400 MHz asynchronous; 100 MHz | every mode constrained; shift passes at both levels | as above |
+| uncertainty | 30 ps setup, 8 ps hold | in the constraints; sign-off `sdc` passes at both levels | as above |
+| port budgets | engines 400 ps, AXI 500 ps, AHB 1.1 ns | in the constraints; `sdc` and `clocks` pass at both levels | as above |
+| modes | func, func_off, shift | partition func and shift pass; top fails setup in func and func_off only | as above |
+| SLVT share | at most 25% of cells | partition 0.0%; top 6.2% | own script on the final netlists |
+| partition utilization | 53% | 53.06% | ibc_window resized outline |
+| top outline | 1.2:1, channels at most 12 um | 450.532 x 375.510 um (1.1998:1), channels 10.008 um, keep-out clear below M8 | own script on the final DEF |
+| die areas | | partition 19,733 um2; top 169,179 um2 | |
+| static drop at 1.25x the full-rate power | 3% a rail | see `signoff/pending` (top_ir, ir_margin) | suni_ibc final sign-off |
 | read interval | at most 3.0 cycles | 3.000 | bench, workload run |
 | write interval | at most 6.0 cycles | 6.000 | bench, workload run |
 | read latency | at most 10 cycles | 10 | bench, every run |
-| cells | about 22,000 a partition, 16,000 top | partition 7,403 synthesized, 10,524 placed; top 25,636 synthesized, 36,104 placed | ibc_window clock gating; suni_ibc local check copies |
+| cells | about 22,000 a partition, 16,000 top, 104,000 placed | partition 7,391 synthesized, 10,622 placed; top 52,462 placed; 94,950 placed in all | ibc_window resized outline; suni_ibc final sign-off |
 | SRAM macros | 50 | 48 `fakeram_256x64` in the partitions, 2 `fakeram_256x128` at the top | |
+| scan | full scan, chains of about 1,200 flops | partition 4 chains of 801 to 803; top 9 `clk` chains of 1,128 to 1,130 and one `hclk` chain of 101 | netlist simulations |
+| power-down simulation | no unknown at the outputs or in always-on flops | passes for each partition alone and all four; one listed miss after a disable | netlist simulations |
+| coverage | 90% of lines and branches | top 99.8% and 99.8%; partition 100% and 100% | CI |
 
 The run names refer to the records in `runs/`. Figures that involve the SRAMs rest on the kit's
 abstract, typical-only SRAM views and are estimates.
 
 The cell counts miss the plan in both directions. The partition is about a third of its planned
 size even at the largest accepted write buffer depth (10), because its read path is narrow and
-clock gating replaced the hold multiplexers. The top is about 1.6 times its plan, because the
-outbound buffer keeps four 256-bit beat registers an engine. Neither is padded or cut; the
-specification explains both.
+clock gating replaced the hold multiplexers. The top is larger than its plan, because the
+outbound buffer keeps four 256-bit beat registers an engine and because the tree and repairs add
+about 15,000 buffers to the top's 36,000 placed cells. Neither is padded or cut.
 
 ## What is closed and what is open
 
-Closed in this state of the repository:
+Closed:
 
-- specification, interface and review table (`doc/`), the two Murphi models of the ordering
-  protocol (`make model`) and the Python reference model with its tests;
-- full RTL of both levels, with SRAMs, clock gates and synchronizers behind wrappers;
-- the self-checking bench: twelve runs, with the workload's figures;
-- constraints by mode for both levels, the flows with our own floorplan, pin, power-grid, scan,
-  clock-tree and repair hooks;
-- the partition to GDS and views, with SIGNOFF PASS on the partition (27 checks);
-- the top placed at 1.0 GHz with positive setup slack on its committed seed, and the early
-  constraint check passing.
+- specification, interface and review table (`doc/`), the Murphi models (`make model`) and the
+  Python reference model with its tests;
+- full RTL of both levels, frozen at commit 43ebb91;
+- the self-checking bench (twelve runs), a partition bench, coverage and mutants in CI;
+- both levels to GDS with views, the UPF, the bump assignment (`flow/suni_ibc/bumps.csv`) and
+  the pin orders (`doc/pins/`), collected by the hand-off target;
+- the partition's whole sign-off (SIGNOFF PASS);
+- the project's own scripts: scan shift, reset and power-cycle simulations on the final
+  netlists, flat timing across the hierarchy, the drop at 1.25 times power, and the layout
+  checks of both levels, each seen to fail on bad inputs.
 
-Open (each is listed in `signoff/pending` where a check judges it):
-
-- the top's routing, GDS and its first whole sign-off run: its first route stopped at global
-  routing on the partitions' north-edge pins (record suni_ibc first route);
-- the power-down four-state simulation, the scan shift simulation, flat timing across the
-  hierarchy and IR at the top, which are planned own scripts;
-- partition utilization at 51.2% against 53% (the outline is to be sized again at RTL freeze);
-- the top's seven clk scan chains average about 1,400 flops, over the planned 1,200;
-- RTL freeze is not yet declared;
-- the specification's locked cell limits (44,000 and 32,000) are twice the requirements'
-  estimates, which is listed as an open item rather than edited.
+Open (each in `signoff/pending`): the top's setup slack, slew limits, VSS drop and DRC run, flat
+timing, the drop at 1.25 times power, one listed miss of the netlist simulations, the clamps'
+placement at the partition pins, and the specification's locked cell limits.
 
 ## Using the repository
 
@@ -89,17 +89,16 @@ The test command, which CI runs (`.ci/run`), is:
 
     make ci
 
-It runs the lock, design and bench checks on both levels, the reference model's tests, the
-partition from synthesis through placement with its placed-design checks, floorplan and scan
-checks, the equivalence check of the placed netlist against the RTL, and the early sign-off check
-on both levels.
+It runs the lock, design, bench, coverage and mutant checks on both levels, the reference model's
+tests, the project's own checks on their bad inputs, the partition from synthesis through
+placement with its placed-design, floorplan and scan checks, the equivalence check of the placed
+netlist against the RTL, the power-intent check on the synthesized top, and the early sign-off
+check on both levels.
 
-Other targets: `make model` (the Murphi models, outside CI), `make bench-four-state` (the twelve
-bench runs in the four-state simulator, outside CI), `make -f flow/flow.mk finish-ibc_window
-views-ibc_window` (the partition to GDS and its views), `make -f flow/flow.mk signoff-ibc_window`
-(the partition's whole sign-off) and `make -f tools/tools.mk LEVEL=suni_ibc place-suni_ibc` (the top
-through placement). `make signoff`, which is to rebuild every level from a clean checkout and run
-the sign-off and our own scripts, is not written yet.
+`make signoff` builds each level from its floorplan to GDS, runs its whole sign-off, and then the
+project's own checks and the hand-off collection (`build/handoff/`). It fails while any miss
+remains. Other targets: `make model`, `make bench-four-state`, `make -f flow/handoff.mk handoff`,
+`make -f tools/netlist_sim.mk netsim` and `make -f tools/flat_timing.mk flat-timing`.
 
 Build outputs go to `build/`, which may be a link to a cache folder.
 
@@ -108,14 +107,15 @@ Build outputs go to `build/`, which may be a link to a cache folder.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level bench |
-| `tests/models/` | our own simulation models of the kit SRAMs and clock gate |
+| `tb/` | the top-level bench, the partition bench, and the netlist benches in `tb/netlist/` |
+| `tests/` | our own models of the kit SRAMs and clock gate, bad inputs of the own checks |
 | `model/` | Python reference model; `model/murphi/` the protocol models |
 | `constraints/` | SDC of both levels, by mode |
-| `flow/` | flow settings of both levels and the layout hooks |
-| `scripts/` | own checks (floorplan, utilization, SLVT share) |
+| `flow/` | flow settings of both levels, the layout hooks and the hand-off make file |
+| `upf/` | power intent |
+| `scripts/` | own checks and generators |
 | `tools/` | everything that names the team's tools |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `designs/` | design descriptions for the sign-off |
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, design review, pin orders, pictures |
 | `runs/` | the run table and a record of each decisive run |
