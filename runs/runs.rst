@@ -155,3 +155,30 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - 0
      - DRC not finished
      - die 169,179 um2
+   * - suni_ibc repeaters and mesh
+     - after 2f74f36
+     - detailed route (six trials)
+     - -140.1 to -258.2 (global route)
+     - -4.4 to -12.0
+     - +1.9 to +14.4
+     - one trial stopped on congestion
+     - 0 (2.4 um mesh, old RTL) to 11,004 markers
+     - same outline
+   * - suni_ibc final sign-off
+     - 43ebb91
+     - sign-off (DRC in a run of its own)
+     - -60.5
+     - -2.03
+     - +8.6
+     - 0
+     - 0 router markers; DRC not finished
+     - 8,115 um2 of cells, 53.9% used
+   * - netlist simulations
+     - 43ebb91
+     - own simulations on the final netlists
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - scan, reset and power runs pass; one listed miss

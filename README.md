@@ -18,9 +18,9 @@ both final layouts and of the top's power grid.
 
 The design is **not signed off**. The partition `ibc_window` passes its whole sign-off (SIGNOFF
 PASS, run ibc_window resized outline). The top reaches GDS and passes LVS, equivalence,
-crossings and the clock checks, but misses setup by 60.5 ps, 42 pins miss the slew limit, the
-VSS drop is over the top's share, and its DRC run did not finish. Every miss stands in
-`signoff/pending` with its figure and cause.
+crossings, static drop on all three rails and the clock checks, but misses setup by 60.5 ps, 42
+pins miss the slew limit, and its DRC run did not finish. Every miss stands in `signoff/pending`
+with its figure and cause.
 
 RTL freeze is declared at commit 43ebb91 (the last RTL change, which took back the zeroed AXI
 write lanes). A later RTL change needs a reason from a report, a review or a failing test.
@@ -39,7 +39,7 @@ write lanes). A later RTL change needs a reason from a report, a review or a fai
 | partition utilization | 53% | 53.06% | ibc_window resized outline |
 | top outline | 1.2:1, channels at most 12 um | 450.532 x 375.510 um (1.1998:1), channels 10.008 um, keep-out clear below M8 | own script on the final DEF |
 | die areas | | partition 19,733 um2; top 169,179 um2 | |
-| static drop at 1.25x the full-rate power | 3% a rail | see `signoff/pending` (top_ir, ir_margin) | suni_ibc final sign-off |
+| static drop at 1.25x the full-rate power | 3% a rail (0.3% partition and 2.1% top at 1x) | partition 0.17% a rail; top VDD 0.97%, VDD_IBC 1.54%, VSS 2.07%; both levels at 1.25x: VSS 2.8%, VDD_IBC 2.1%, VDD 1.2% | ibc_window resized outline; suni_ibc final sign-off |
 | read interval | at most 3.0 cycles | 3.000 | bench, workload run |
 | write interval | at most 6.0 cycles | 6.000 | bench, workload run |
 | read latency | at most 10 cycles | 10 | bench, every run |
@@ -73,9 +73,9 @@ Closed:
   netlists, flat timing across the hierarchy, the drop at 1.25 times power, and the layout
   checks of both levels, each seen to fail on bad inputs.
 
-Open (each in `signoff/pending`): the top's setup slack, slew limits, VSS drop and DRC run, flat
-timing, the drop at 1.25 times power, one listed miss of the netlist simulations, the clamps'
-placement at the partition pins, and the specification's locked cell limits.
+Open (each in `signoff/pending`): the top's setup slack, slew limits and DRC run, flat timing,
+one listed miss of the netlist simulations, the clamps' placement at the partition pins, and the
+specification's locked cell limits.
 
 ## Using the repository
 
