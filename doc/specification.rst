@@ -680,8 +680,9 @@ IR drop budget
 The specification's limit is 3% static drop on each rail at 1.25 times the
 power of the full-rate workload. The drops of the two levels add, so we share
 the limit between them. A partition fed from its own M6 pins is expected to
-drop about 0.2% at the workload's power (an estimate, not yet a run of this
-design), which we round up to 0.375% at 1.25 times the power. The top, from the
+drop about 0.2% at the workload's power (the final partition drops 0.17%, run
+*ibc_window resized outline*), which we round up to 0.375% at 1.25 times the
+power. The top, from the
 bumps through M9, M8 and M7 down to the partitions' pins, gets the remaining
 2.625%. Static drop scales with power, so at the workload's own power, which is
 what the analysis uses, the limits are 0.3% in the partition and 2.1% in the
@@ -704,9 +705,12 @@ top.
      - 2.4%
 
 SRAM power is counted as 2 mW for each ``fakeram_256x64`` and 3.5 mW for each
-``fakeram_256x128``. At the full rate we estimate about 45 mW a partition (24 mW
-of it in the macros) and 25 mW in the top. These rest on abstract SRAM models
-and are estimates.
+``fakeram_256x128``. At the full rate we estimated about 45 mW a partition (24 mW
+of it in the macros) and 25 mW in the top. The sign-off's workload gives 61.9 mW
+a partition and 278 mW for the whole block, four partitions included (runs
+*ibc_window resized outline* and *suni_ibc final sign-off*). The top's drop with
+the bumps as sources is 0.97% on VDD, 1.54% on VDD_IBC and 2.07% on VSS. These
+rest on abstract SRAM models and are estimates.
 
 
 Cells and area

@@ -70,6 +70,7 @@ on its edge, signal wiring on M2 to M7), and the SLVT share is 6.2%.
 DRC
 ---
 
-The deck takes about 3.5 minutes a window, and the top has 350 windows. On three threads it had
-checked the number of windows given in ``signoff/pending`` when it was stopped at landing, none
-with a violation. The full deck has not run on the top.
+The deck takes about 3.5 minutes a window, and the top has 350 windows. On three threads the run
+had finished about 140 windows when it was stopped at landing. Only the finished check sorts the
+deck's markers into the rules that stock blocks break too and the rest, so these windows were not
+judged, and the full deck has not run on the top.
