@@ -828,8 +828,9 @@ So the partition is about a third of its planned 22,000 cells. The read path
 is narrow. It serves one read a cycle, decodes every select a stage early and
 selects with single AND-OR levels. The largest item is the write buffer,
 10 x 202 flops, and clock gating took away the hold multiplexer that each of
-its flops needed in this library. Utilization fell below 53% because the
-outline was fixed before clock gating, so the outline must be sized again.
+its flops needed in this library. Utilization fell to 51.2% because the
+outline was fixed before clock gating, so the outline was sized again at RTL
+freeze, to 53.06% (run *ibc_window resized outline*).
 
 The top's first synthesis gave 53,355 cells. Its outbound buffer was then
 rewritten from 32,882 cells and 8,863 flops to 17,109 cells and 5,421 flops.
@@ -837,7 +838,11 @@ With clock gating and the registered check copies the whole top synthesizes to
 25,636 cells with 10,269 registers and places at 36,104 cells (run *suni_ibc
 local check copies*), about 1.6 times the planned 16,000. The main item is the
 packers' beat registers, four engines with four 256-bit registers each (4,096
-flops).
+flops). The final top has 52,462 cells, because the clock tree, about 15,000
+hold buffers (mostly behind the engine inputs, whose registers sit up to 100 ps
+from the tree's mean arrival) and the repairs come on top (run *suni_ibc final
+sign-off*). With four partitions of 10,622 cells, the block places 94,950
+cells, against about 104,000 planned.
 
 
 Floorplan
