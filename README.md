@@ -71,7 +71,9 @@ Closed:
 - the partition's whole sign-off (SIGNOFF PASS);
 - the project's own scripts: scan shift, reset and power-cycle simulations on the final
   netlists, flat timing across the hierarchy, the drop at 1.25 times power, and the layout
-  checks of both levels, each seen to fail on bad inputs.
+  checks of both levels, each seen to fail on bad inputs. The constraints set no slew limit on
+  clock paths, so no clock-pin slew check of our own is owed; the sign-off's own clock slew
+  check passes at both levels.
 
 Open (each in `signoff/pending`): the top's setup slack, slew limits and DRC run, flat timing,
 one listed miss of the netlist simulations, the clamps' placement at the partition pins, and the
