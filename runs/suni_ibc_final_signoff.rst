@@ -70,7 +70,17 @@ on its edge, signal wiring on M2 to M7), and the SLVT share is 6.2%.
 DRC
 ---
 
-The deck takes about 3.5 minutes a window, and the top has 350 windows. On three threads the run
-had finished about 140 windows when it was stopped at landing. Only the finished check sorts the
-deck's markers into the rules that stock blocks break too and the rest, so these windows were not
-judged, and the full deck has not run on the top.
+The DRC deck ran in a run of its own on three threads in 83 minutes, on 350 of the die's 1,748
+windows::
+
+    FAIL  drc          3 of 4 items passed, 4991 s
+        fail rule/V2.S.2: 2 of 'Min. corner-to-corner spacing between two V2 instances—both
+          with a 5 nm M3 end-cap : 23nm' at (430.02, 283.56) in suni_ibc, (430.04, 283.56) in
+          suni_ibc; stock blocks have none
+        note: 344845 markers lie in 16 rules that stock blocks break too, and are not judged
+
+Both markers sit on the north edge of partition 3. The top's router sees the partition through
+its abstract, whose obstructions now stop exactly at the outline (they had stood 23 nm beyond it
+and shut in the edge pins), so a top via can stand next to a via inside the partition. A routing
+halo of one spacing round the partitions, away from their pins, or an ECO of these two vias is
+left to do.
