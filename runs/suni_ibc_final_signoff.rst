@@ -79,8 +79,6 @@ windows::
           suni_ibc; stock blocks have none
         note: 344845 markers lie in 16 rules that stock blocks break too, and are not judged
 
-Both markers sit on the north edge of partition 3. The top's router sees the partition through
-its abstract, whose obstructions now stop exactly at the outline (they had stood 23 nm beyond it
-and shut in the edge pins), so a top via can stand next to a via inside the partition. A routing
-halo of one spacing round the partitions, away from their pins, or an ECO of these two vias is
-left to do.
+Both markers lie between two of the top's own V2 vias, 50 nm above partition 3's north edge. The
+router kept the technology LEF's rules (the routing check passes), and those do not hold this
+corner rule. An ECO of the two vias on the routed database is left to do.
