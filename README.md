@@ -19,8 +19,8 @@ both final layouts and of the top's power grid.
 The design is **not signed off**. The partition `ibc_window` passes its whole sign-off (SIGNOFF
 PASS, run ibc_window resized outline). The top reaches GDS and passes LVS, equivalence,
 crossings, static drop on all three rails and the clock checks, but misses setup by 60.5 ps, 42
-pins miss the slew limit, and its DRC run did not finish. Every miss stands in `signoff/pending`
-with its figure and cause.
+pins miss the slew limit, and the DRC deck finds two V2 corner-spacing markers. Every miss stands
+in `signoff/pending` with its figure and cause.
 
 RTL freeze is declared at commit 43ebb91 (the last RTL change, which took back the zeroed AXI
 write lanes). A later RTL change needs a reason from a report, a review or a failing test.
@@ -75,7 +75,7 @@ Closed:
   clock paths, so no clock-pin slew check of our own is owed; the sign-off's own clock slew
   check passes at both levels.
 
-Open (each in `signoff/pending`): the top's setup slack, slew limits and DRC run, flat timing,
+Open (each in `signoff/pending`): the top's setup slack, slew limits and two DRC markers, flat timing,
 one listed miss of the netlist simulations, the clamps' placement at the partition pins, and the
 specification's locked cell limits.
 
