@@ -171,7 +171,7 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - -2.03
      - +8.6
      - 0
-     - 0 router markers; DRC not finished
+     - 0 router markers; deck: 2 (V2.S.2)
      - 8,115 um2 of cells, 53.9% used
    * - netlist simulations
      - 43ebb91
