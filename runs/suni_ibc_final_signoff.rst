@@ -22,9 +22,15 @@ run of its own on three threads (next section)::
       record; not applicable: frozen, antenna, rebuilt, faults; not run: drc
 
 ``levels`` failed because the partition's last whole run was older than a change of a top RTL
-file that its bench reads, and ``record`` because the top had no row in ``runs/signoff.csv``.
-Both were run again (the partition's whole sign-off, then the top's with ``--record``), and
-``runs/signoff.csv`` holds that second run's figures.
+file that its bench reads, and ``record`` because the top had no row in ``runs/signoff.csv``. The
+partition's whole sign-off was run again (SIGNOFF PASS, 28 checks), and then the top's, without
+the DRC deck, with ``--record`` on eight threads in 35 minutes::
+
+    SIGNOFF PARTIAL suni_ibc (not signed off): 26 passed; open: slack, electrical; not
+      applicable: frozen, antenna, rebuilt, faults, record; not run: drc
+
+``runs/signoff.csv`` holds that run's figures (power 278 mW for the block, the four partitions
+included).
 
 .. list-table::
    :header-rows: 1
