@@ -24,7 +24,7 @@ run of its own on three threads (next section)::
 ``levels`` failed because the partition's last whole run was older than a change of a top RTL
 file that its bench reads, and ``record`` because the top had no row in ``runs/signoff.csv``. The
 partition's whole sign-off was run again (SIGNOFF PASS, 28 checks), and then the top's, without
-the DRC deck, with ``--record`` on eight threads in 35 minutes::
+the DRC deck, with ``--record`` on eight threads in 32 minutes::
 
     SIGNOFF PARTIAL suni_ibc (not signed off): 26 passed; open: slack, electrical; not
       applicable: frozen, antenna, rebuilt, faults, record; not run: drc
