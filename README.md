@@ -17,7 +17,7 @@ The picture shows the routed top (run suni_ibc final sign-off), drawn by
 both final layouts and of the top's power grid.
 
 The design is **not signed off**. The partition `ibc_window` passes its whole sign-off (SIGNOFF
-PASS, run ibc_window resized outline). The top reaches GDS and passes LVS, equivalence,
+PASS, run ibc_window resized outline). The top reaches GDS and passes 26 checks, among them LVS, equivalence,
 crossings, static drop on all three rails and the clock checks, but misses setup by 60.5 ps, 42
 pins miss the slew limit, and the DRC deck finds two V2 corner-spacing markers. Every miss stands
 in `signoff/pending` with its figure and cause.
@@ -43,7 +43,7 @@ write lanes). A later RTL change needs a reason from a report, a review or a fai
 | read interval | at most 3.0 cycles | 3.000 | bench, workload run |
 | write interval | at most 6.0 cycles | 6.000 | bench, workload run |
 | read latency | at most 10 cycles | 10 | bench, every run |
-| cells | about 22,000 a partition, 16,000 top, 104,000 placed | partition 7,391 synthesized, 10,622 placed; top 52,462 placed; 94,950 placed in all | ibc_window resized outline; suni_ibc final sign-off |
+| cells | about 22,000 a partition, 16,000 top, 104,000 placed | partition 7,391 synthesized, 10,622 placed; top 25,653 synthesized, 52,462 placed; 94,950 placed in all | ibc_window resized outline; suni_ibc final sign-off |
 | SRAM macros | 50 | 48 `fakeram_256x64` in the partitions, 2 `fakeram_256x128` at the top | |
 | scan | full scan, chains of about 1,200 flops | partition 4 chains of 801 to 803; top 9 `clk` chains of 1,128 to 1,130 and one `hclk` chain of 101 | netlist simulations |
 | power-down simulation | no unknown at the outputs or in always-on flops | passes for each partition alone and all four; one listed miss after a disable | netlist simulations |
