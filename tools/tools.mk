@@ -45,6 +45,10 @@ $(error FROM=$(FROM) is no stage of the flow)
 endif
 endif
 
+# Router hooks of each level
+# The top's routed design gets the router's own repair on extracted parasitics.
+suni_ibc_HOOKS := POST_DETAIL_ROUTE_TCL=$(abspath $(dir $(lastword $(MAKEFILE_LIST))))/routed_repair.tcl
+
 define level_rules
 $(1)_CONFIG ?= $(CURDIR)/flow/$(1)/config.mk
 $(1)_BUILD := $(FLOW_BUILD)/$(1)
@@ -56,7 +60,7 @@ $(1)_REPORTS := $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 # Stock flow of this level
 $(1)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_BUILD) \
-  OPENROAD_EXE=$$(LAYOUT_EXE) NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(DONT_USE_CELLS)' \
+  OPENROAD_EXE=$$(LAYOUT_EXE) NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(DONT_USE_CELLS)' $$($(1)_HOOKS) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 # Flow settings that synthesis takes from the level's configuration
