@@ -53,7 +53,16 @@ if { [llength $port_buffers] > 0 } {
 }
 utl::info FLW 39 "[expr {[llength $kept] + [llength $port_buffers]}] scan output buffers kept"
 
-repair_timing_helper
+# Setup only
+# The global routes of the clock nets detour round the crowded bands, so their
+# estimates put some registers up to 120 ps later at the fast corner than the
+# routed tree does (a port register of engine 2: 487 ps here, 364 ps after
+# placement and 364 ps extracted). Hold repair on them had added 8,131
+# buffers, and 10,700 of the top's 15,012 hold buffers then sat on paths with
+# 75 ps or more of hold slack once routed. Hold is repaired after the tree on
+# the placement's estimates and again on the routed, extracted design.
+repair_timing_helper -setup
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 

@@ -80,7 +80,10 @@ export SKIP_REPORT_METRICS ?= 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_edge_blockages.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/top_grt_repair.tcl
+# The routed design gets a last repair of slew, setup and hold on extracted parasitics, in a hook
+# that tools/ sets, since it uses the router's own commands.
 
 # GDS
 # The partition's own GDS is merged in place of its abstract.
