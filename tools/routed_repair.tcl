@@ -44,6 +44,10 @@ set ::clock_tree_built 1
 read_sdc [file normalize [file dirname [info script]]/../constraints/suni_ibc.sdc]
 set_propagated_clock [all_clocks]
 
+# Every port keeps its buffer, which the sign-off asks for; the repairs would
+# otherwise take out one that does not pay for itself.
+set_opt_config -keep_port_buffers 1
+
 routed_figures "routed"
 
 # Slew
@@ -51,39 +55,62 @@ routed_figures "routed"
 # repair also buffers every net that crosses a partition for the coupling there
 # (6,060 buffers in a trial), which no limit asks for, and the top then no
 # longer routes. Every other net is held while it runs.
-set misses [slew_miss_nets]
-if {[llength $misses] > 0} {
-  begin_trial
-  set block [ord::get_db_block]
-  set held {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net isDoNotTouch] || $net in $misses} {
-      continue
+proc repair_slew_misses {label} {
+  set misses [slew_miss_nets]
+  if {[llength $misses] > 0} {
+    begin_trial
+    set block [ord::get_db_block]
+    set held {}
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net isDoNotTouch] || $net in $misses} {
+        continue
+      }
+      $net setDoNotTouch 1
+      lappend held $net
     }
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-  global_route -start_incremental
-  repair_design -slew_margin 15 -cap_margin 15
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
-  detailed_placement
-  global_route -end_incremental
-  detailed_route {*}$::all_args
-  if {[routed_figures "slew repair on [llength $misses] nets"] > 0} {
-    utl::warn FLW 72 "the slew repair left route markers and is taken back"
-    end_trial -undo
-  } else {
-    end_trial -keep
+    global_route -start_incremental
+    repair_design -slew_margin 15 -cap_margin 15
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+    detailed_placement
+    global_route -end_incremental
+    detailed_route {*}$::all_args
+    if {[routed_figures "$label on [llength $misses] nets"] > 0} {
+      utl::warn FLW 72 "the slew repair left route markers and is taken back"
+      end_trial -undo
+    } else {
+      end_trial -keep
+    }
   }
 }
+
+repair_slew_misses "slew repair"
+
+# Clock tree
+# The tree is built on estimated wires, and the routed branches to engines 1
+# and 2 came out 35 ps slower than estimated, which put their port registers
+# 72 to 81 ps behind the mean arrival, where the port budgets allow 50. The
+# routed tree is evened out first, and the timing repair below then leaves the
+# tree as it stands.
+repair_clock_tree -max_skew 40 -judge_by skew -route_args $::all_args -extract_args [list -ext_model_file $rules]
+routed_figures "clock tree evened"
 
 # Setup and hold
 # Each round repairs, routes the changes and extracts again, and a round that
 # loses is taken back. The slew repair above stands in for the router's own.
+# The 20 ps kept in hand cover the gap to the sign-off's port timing, which
+# takes the register nearest the mean arrival at each corner alone, where the
+# flow takes the one nearest at both corners together (14 ps of setup and
+# 15 ps of hold apart on the same layout).
 repair_routed_timing -rounds 4 -setup_margin 20 -hold_margin 20 -skip_design \
+  -repair_args {-skip_last_gasp} \
   -extract_args [list -ext_model_file $rules]
-if {[routed_figures "timing repair"] > 0} {
+routed_figures "timing repair"
+
+# Timing repair can leave a net just over the slew limit, so the slew repair
+# runs once more.
+repair_slew_misses "second slew repair"
+if {[routed_figures "routed repair"] > 0} {
   utl::error FLW 73 "the routed repair left route markers"
 }
