@@ -33,6 +33,30 @@ proc behind_gate {inst} {
   return 0
 }
 
+# A partition's clock gate is fed early, by the insertion delay of the
+# partition's own tree, so a leaf that drives one is never taken: the high SRAM
+# at the east end of the north band was clocked 240 ps before its registers on
+# such a leaf.
+proc drives_block {gate} {
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  for {set next 0} {$next < [llength $nets] && $next < 64} {incr next} {
+    set net [lindex $nets $next]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        return 1
+      }
+      if {[$iterm isInputSignal] && [$inst findITerm Y] ne "NULL" && [string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
 # A leaf drives scan flops or clock gates. Where it drives gates, the SRAM buffer goes on the
 # leaf's own net beside them, because a gate and the buffer below it take about as long as the
 # SRAM buffer. Otherwise it goes on the net that feeds the leaf.
@@ -44,15 +68,19 @@ foreach inst [$block getInsts] {
   }
   set flops 0
   set gates 0
+  set partition_gate 0
   foreach iterm [[$output getNet] getITerms] {
     set master [[[$iterm getInst] getMaster] getName]
     if {[string match SDFH* $master]} {
       incr flops
     } elseif {[[$iterm getInst] findITerm GCLK] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
       incr gates
+      if {[drives_block [$iterm getInst]]} {
+        set partition_gate 1
+      }
     }
   }
-  if {$flops + $gates > 0 && ![behind_gate $inst]} {
+  if {$flops + $gates > 0 && !$partition_gate && ![behind_gate $inst]} {
     lappend leaves [list $inst [expr {$gates > 0}]]
   }
 }

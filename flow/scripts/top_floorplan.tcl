@@ -9,8 +9,8 @@
 # west, east   20   engine port units, port registers and response muxes
 # south        35   partition 1 to engine 2 responses, routed above the
 #                   25 x 25 monitor keep-out, which leaves 10 um of band
-# north        92   the two 84 um fakeram_256x128 side by side at the
-#                   centre, 4 um above and below them, with the AXI and
+# north        92   the two 84 um fakeram_256x128 at its west and east
+#                   ends, 4 um above and below them, with the AXI and
 #                   AHB ports, packers, AXI master, registers and progress
 # channel      10   no logic but repeaters (12 at most)
 #

@@ -62,20 +62,28 @@ foreach inst $partitions {
   $inst setPlacementStatus FIRM
 }
 
-# Outbound SRAM pair at the centre of the north band
-# The pair stands back to back, so each one faces its pins (all on its LEF
-# west edge) to its own half of the band.
+# Outbound SRAMs at the two ends of the north band
+# Each SRAM is 84 um tall in the 92 um band. As a pair at the centre they made
+# a wall that every east-west net had to cross, and the nets between the
+# engine bands and the packers detoured round it to three to five times their
+# length (60 slew misses). The low half stands at the west end facing east and
+# the high half at the east end facing west, each above its outer partition's
+# edge, so the band between them is open and each half's data runs to its own
+# end.
 set srams [instances_of $floorplan(sram_master)]
 if { [llength $srams] != 2 } {
   utl::error FLW 12 "expected 2 instances of $floorplan(sram_master), found [llength $srams]"
 }
 set sram_y [expr { $floorplan(north_band_y) + ($floorplan(band_north) - $floorplan(sram_height)) / 2.0 }]
-set centre_x [expr { $floorplan(die_width) / 2.0 }]
-place_macro -macro_name [[lindex $srams 0] getName] \
-  -location [list [expr { $centre_x - $floorplan(sram_width) }] $sram_y] -orientation R0
-place_macro -macro_name [[lindex $srams 1] getName] \
-  -location [list $centre_x $sram_y] -orientation MY
 foreach inst $srams {
+  if { [string match *sram_low* [$inst getName]] } {
+    place_macro -macro_name [$inst getName] -location [list $floorplan(band_west) $sram_y] -orientation MY
+  } elseif { [string match *sram_high* [$inst getName]] } {
+    set east_x [expr { $floorplan(die_width) - $floorplan(band_east) - $floorplan(sram_width) }]
+    place_macro -macro_name [$inst getName] -location [list $east_x $sram_y] -orientation R0
+  } else {
+    utl::error FLW 13 "outbound SRAM [$inst getName] is neither the low nor the high half"
+  }
   $inst setPlacementStatus FIRM
 }
 
