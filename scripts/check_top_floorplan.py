@@ -29,6 +29,8 @@ PARTITIONS = {
 
 # The outbound pair, in the order of its instance names, and the DEF orientation of each
 SRAM_ORIENTATIONS = ("N", "FN")
+# The SRAMs stand on the site grid and the partitions on the track grid, up to 40 nm apart
+SRAM_END_TOLERANCE = 0.1
 
 LAYER_ORDER = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7",
                "M8", "V8", "M9", "V9", "Pad"]
@@ -492,18 +494,20 @@ def check(design, sizes, routed):
         sides[edge] = sides.get(edge, 0) + 1
     print("pins: " + ", ".join(f"{count} {edge}" for edge, count in sorted(sides.items())))
 
-    # Outbound SRAMs, back to back at the die's centre line in the north band
+    # Outbound SRAMs, one at each end of the north band, facing each other
     srams = sorted((component for component in placed if component["master"] == SRAM_MASTER),
                    key=lambda component: component["name"])
     if len(srams) != len(SRAM_ORIENTATIONS):
         failures.append(f"{len(srams)} instances of {SRAM_MASTER}, not {len(SRAM_ORIENTATIONS)}")
     else:
         north_band = max((partitions[name]["box"][3] for name in partitions), default=middle_y)
-        for sram, orient, edge in zip(srams, SRAM_ORIENTATIONS, (2, 0)):
+        partition_west = min((partitions[name]["box"][0] for name in partitions), default=left)
+        partition_east = max((partitions[name]["box"][2] for name in partitions), default=right)
+        for sram, orient, edge, end in zip(srams, SRAM_ORIENTATIONS, (2, 0), (partition_east, partition_west)):
             if sram["orient"] != orient:
                 failures.append(f"{sram['name']} has orientation {sram['orient']}, not {orient}")
-            if abs(sram["box"][edge] - middle_x) > TOLERANCE:
-                failures.append(f"{sram['name']} does not meet its pair at the die's centre line x = {middle_x:.3f}")
+            if abs(sram["box"][edge] - end) > SRAM_END_TOLERANCE:
+                failures.append(f"{sram['name']} does not stand at its end of the north band, x = {end:.3f}")
             if sram["box"][1] < north_band or sram["box"][3] > top:
                 failures.append(f"{sram['name']} is not in the north band")
         if abs(srams[0]["box"][1] - srams[1]["box"][1]) > TOLERANCE:

@@ -18,8 +18,8 @@ COMPONENTS 13 ;
     - u_window1 ibc_window + FIXED ( 20064 76434 ) FS ;
     - u_window2 ibc_window + FIXED ( 230304 76434 ) S ;
     - u_window3 ibc_window + FIXED ( 230304 184992 ) FN ;
-    - u_outbound.u_sram_high.u_macro fakeram_256x128 + FIXED ( 208546 287520 ) N ;
-    - u_outbound.u_sram_low.u_macro fakeram_256x128 + FIXED ( 225266 287520 ) FN ;
+    - u_outbound.u_sram_high.u_macro fakeram_256x128 + FIXED ( 413778 287520 ) N ;
+    - u_outbound.u_sram_low.u_macro fakeram_256x128 + FIXED ( 20034 287520 ) FN ;
     - u_buffer0 BUFx2_ASAP7_75t_R + PLACED ( 222012 150120 ) N ;
     - u_buffer1 BUFx2_ASAP7_75t_R + PLACED ( 240030 30240 ) N ;
     - TAP_0 TAPCELL_ASAP7_75t_R + SOURCE DIST + FIXED ( 1080 25110 ) FS ;
