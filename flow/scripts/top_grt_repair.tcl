@@ -10,49 +10,6 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 
-# Scan output buffers
-# The stitching hangs each chain end on its scan output, and timing repair
-# takes out a buffer there that it does not need. Where the last flop of a
-# chain also feeds logic, as the end of the hclk chain does, the port then
-# meets logic directly. So every scan output keeps a buffer of its own that
-# no later step may remove.
-set block [ord::get_db_block]
-set kept {}
-foreach bterm [$block getBTerms] {
-  if { ![string match "scan_out*" [$bterm getName]] || [$bterm getNet] == "NULL" } {
-    continue
-  }
-  set net [$bterm getNet]
-  set driver ""
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if { [$iterm isOutputSignal] } {
-      set driver [$iterm getInst]
-    } else {
-      incr loads
-    }
-  }
-  if { $driver == "" } {
-    continue
-  }
-  if { $loads == 0 && [string match "BUF*" [[$driver getMaster] getName]] } {
-    lappend kept [$driver getName]
-  } else {
-    set name [string map {[ _ ] ""} [$bterm getName]]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] \
-      -buffer_name ${name}_port -net_name ${name}_port
-    utl::info FLW 38 "[$bterm getName] buffered apart from $loads loads of [$driver getName]"
-  }
-}
-foreach name $kept {
-  set_dont_touch [get_cells $name]
-}
-set port_buffers [get_cells -quiet scan_out*_port*]
-if { [llength $port_buffers] > 0 } {
-  set_dont_touch $port_buffers
-}
-utl::info FLW 39 "[expr {[llength $kept] + [llength $port_buffers]}] scan output buffers kept"
-
 # Setup only
 # The global routes of the clock nets detour round the crowded bands, so their
 # estimates put some registers up to 120 ps later at the fast corner than the
@@ -62,6 +19,65 @@ utl::info FLW 39 "[expr {[llength $kept] + [llength $port_buffers]}] scan output
 # 75 ps or more of hold slack once routed. Hold is repaired after the tree on
 # the placement's estimates and again on the routed, extracted design.
 repair_timing_helper -setup
+
+# Port buffers
+# The stitching hangs each chain end on its scan output, and timing repair
+# takes out a buffer there that it does not need. Where the last flop of a
+# chain also feeds logic, as the end of the hclk chain does, the port then
+# meets logic directly. The repairs took out the buffers of two engine inputs
+# in the same way (eng2_wr_blk[0] and eng3_wr_valid, with the outbound SRAMs
+# at the ends of the north band). So every signal port gets a buffer of its
+# own here, after the timing repair, if it has none; the scan output buffers
+# and every added one are kept from later steps. The clock ports, and scan_en
+# and test_mode with their kept trees, are left as they are.
+set block [ord::get_db_block]
+set kept {}
+set added {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$bterm getSigType] != "SIGNAL" || [$net isDoNotTouch]
+       || [$bterm getName] in {clk hclk} } {
+    continue
+  }
+  set name [string map {[ _ ] ""} [$bterm getName]]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if { [$bterm getIoType] == "INPUT" } {
+    if { [llength $loads] == 1 && [string match "BUF*" [[[lindex $loads 0] getMaster] getName]] } {
+      continue
+    } elseif { [llength $loads] > 0 } {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+        -buffer_name ${name}_port -net_name ${name}_port
+      lappend added ${name}_port
+      utl::info FLW 38 "[$bterm getName] buffered apart from [llength $loads] loads"
+    }
+  } elseif { $driver != "" && ![string match "TIE*" [[$driver getMaster] getName]] } {
+    if { [llength $loads] == 0 && [string match "BUF*" [[$driver getMaster] getName]] } {
+      if { [string match "scan_out*" [$bterm getName]] } {
+        lappend kept [$driver getName]
+      }
+    } else {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins [get_ports [$bterm getName]] \
+        -buffer_name ${name}_port -net_name ${name}_port
+      lappend added ${name}_port
+      utl::info FLW 38 "[$bterm getName] buffered apart from [llength $loads] loads of [$driver getName]"
+    }
+  }
+}
+foreach name $kept {
+  set_dont_touch [get_cells $name]
+}
+foreach name $added {
+  set_dont_touch [get_cells ${name}*]
+}
+utl::info FLW 39 "[llength $kept] scan output buffers kept, [llength $added] port buffers added"
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
