@@ -12,7 +12,11 @@ Each fix is described in *suni-ibc specification* or *suni-ibc interface*.
 Two later changes of the architecture have not been through a review: the
 rewritten outbound buffer (eight group slots per engine and four beat
 registers per packer) and the registered copies of the row above's progress
-and tags in the read ports, with the longer drain hold that they need.
+and tags in the read ports, with the longer drain hold that they need. The
+move of the outbound SRAMs from the centre of the north band to its two ends
+was reviewed against the requirements and the plan on a routed layout of the
+new floorplan, with the router's own extraction; findings F1 to F4 come from
+that review.
 
 Bench runs are runs of the top's testbench, named by their plusarg
 (``+test=NAME``). The Murphi models and their fault variants are run by
@@ -228,3 +232,36 @@ Bench runs are runs of the top's testbench, named by their plusarg
      - The payload registers are reset.
      - the bench's check that no AXI payload is unknown after reset, in the
        four-state simulator
+   * - F1
+     - With the SRAMs at the band's ends, the high SRAM's clock buffer was hung
+       on the nearest leaf of the tree, which also fed partition 3's clock gate.
+       That leaf is early by the partition's own insertion delay, so the high
+       SRAM was clocked at 236 to 268 ps against 463 to 526 ps for the low one
+       and 480 ps for the packer registers that drive it (SS).
+     - major
+     - The SRAM clock buffers never take a leaf that drives a partition's clock
+       gate (``flow/scripts/post_cts.tcl``).
+     - run suni_ibc outbound SRAMs at the band ends: both SRAM clock pins on
+       register leaves, and the sign-off's ``slack`` and ``clocks`` results
+   * - F2
+     - The pin order file for the hand-off put ``axi_wdata[0]`` at x 202.1 um,
+       where the trial layout had it at 34.0 um.
+     - minor
+     - The AXI pins stay at the middle of the north edge (see F4), so the pin
+       order is unchanged; the hand-off writes it again from the final DEF.
+     - ``make -f flow/handoff.mk handoff`` on the final layout
+   * - F3
+     - The floorplan script's header and the specification still described the
+       SRAM pair side by side at the centre.
+     - minor
+     - Text corrected; the README picture and figures come from the new layout.
+     - reading of the changed files
+   * - F4
+     - With each half's AXI data pins over its own SRAM, the placer still kept
+       the W data registers in the middle of the band, so each bit ran from the
+       SRAM to the middle and back to its end of the edge (211 um and three
+       buffers for ``axi_wdata[0]``), and the W channel spread over 382 um of
+       the edge.
+     - minor
+     - The AXI pins stay together at the middle of the north edge.
+     - the top's floorplan check (pin sides and order) on the final DEF

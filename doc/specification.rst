@@ -525,7 +525,8 @@ write master.
 AXI4 has no write interleaving, and one engine completes a four-beat luma
 burst over 36 cycles at the full rate, so a burst is issued only when its last
 beat is packed. Its earlier beats are stored in the outbound buffer, two
-``fakeram_256x128`` side by side (256 words of 256 bits, one port). Each
+``fakeram_256x128`` holding the low and high 128 bits of each word (256 words
+of 256 bits, one port). Each
 engine has a 64-word region, split into eight group slots of eight words (four
 luma beats, two chroma beats and two unused). A group takes the next slot of
 its engine's ring when its first block arrives and frees it when the last
@@ -838,11 +839,12 @@ With clock gating and the registered check copies the whole top synthesizes to
 25,636 cells with 10,269 registers and places at 36,104 cells (run *suni_ibc
 local check copies*), about 1.6 times the planned 16,000. The main item is the
 packers' beat registers, four engines with four 256-bit registers each (4,096
-flops). The final top has 52,462 cells, because the clock tree, about 15,000
-hold buffers (mostly behind the engine inputs, whose registers sit up to 100 ps
-from the tree's mean arrival) and the repairs come on top (run *suni_ibc final
-sign-off*). With four partitions of 10,622 cells, the block places 94,950
-cells, against about 104,000 planned.
+flops). The final top has 52,999 cells, because the clock tree, 15,069 hold
+buffers (6,891 after the tree, mostly on the scan paths, and 7,970 in the last
+repair on the routed design, which keeps 20 ps of hold at every path) and the
+repairs come on top (run *suni_ibc outbound SRAMs at the band ends*). With four
+partitions of 10,622 cells, the block places 95,487 cells, against about
+104,000 planned.
 
 
 Floorplan
@@ -911,9 +913,16 @@ the 413 own pins, which need about 40 um at two M4 tracks a pin.
 Bands
 -----
 
-The north band (92 um) holds the AXI and AHB pins, the outbound SRAM pair at
-its centre (84 um tall, which sets the band), the packers, the AXI master, the
-register file and the progress counters. The west and east bands (20 um) hold
+The north band (92 um) holds the AXI and AHB pins, the two outbound SRAMs (84
+um tall, which sets the band), the packers, the AXI master, the register file
+and the progress counters. The low half of the outbound buffer stands at the
+band's west end facing east and the high half at its east end facing west,
+each flush with the outer edge of its partition. A pair back to back at the
+centre, as first planned, made a wall across the band that every east-west
+net had to cross, and the top then missed the slew limit on 60 pins and
+missed setup by 14.8 ps (run suni_ibc routed repair). The AXI pins stay at the
+middle of the north edge, because the placer keeps the AXI write data
+registers in the middle of the band either way. The west and east bands (20 um) hold
 the engine port units, engines 0 and 1 on the west edge with engine 0 in the
 north half, and engines 2 and 3 on the east edge with engine 3 in the north
 half. Clamps and port registers sit in the bands at the partitions' pins.
