@@ -182,3 +182,66 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - not run
      - not run
      - scan, reset and power runs pass; one listed miss
+   * - suni_ibc routed repair, trial x2 (margins 5 and 10 ps, SDC not read again)
+     - after 53eb750
+     - sign-off of slack, slew and clocks
+     - -15.1
+     - -0.21
+     - -9.6
+     - 25,150 tracks at the first global route
+     - 0 router markers
+     - 44,563 placed cells, 7,107 hold buffers
+   * - suni_ibc routed repair, trial x3 (slew repair on global routes)
+     - after 53eb750
+     - sign-off of slack, slew and clocks
+     - -35.6
+     - -0.78
+     - passes
+     - as x2
+     - 0 router markers; clock-pin slew 168 ps at TT
+     - 20 slew misses at SS
+   * - suni_ibc routed repair, trial x4 (engine 1 and 2 pins moved)
+     - after 53eb750
+     - detailed route
+     - -140.8 (router's timing)
+     - not read
+     - -73.5 (router's timing)
+     - not read
+     - 12,563 router markers
+     - same outline
+   * - suni_ibc routed repair
+     - f9cb336
+     - sign-off (DRC in a run of its own)
+     - -14.8
+     - -0.20
+     - +1.5
+     - 25,150 tracks at the first global route
+     - 0 router markers; deck not run (layout superseded)
+     - 7,449 um2 of cells, 53.5% used
+   * - suni_ibc outbound SRAMs at the band ends, trial x6 (AXI lanes split)
+     - after af78b3f
+     - sign-off of slack, slew and clocks
+     - -2.9
+     - -0.003
+     - passes
+     - 617 tracks at the first global route
+     - 0 router markers
+     - port skew 81 ps (clocks fail), 1 slew miss
+   * - suni_ibc outbound SRAMs at the band ends, trial x10 (AXI pins at the middle)
+     - after af78b3f
+     - sign-off of slack, slew and clocks
+     - passes
+     - 0
+     - passes
+     - 1,433 tracks at the first global route
+     - 0 router markers
+     - port skew 55.2 ps (clocks fail), two ports without buffer
+   * - suni_ibc outbound SRAMs at the band ends
+     - af78b3f
+     - sign-off (DRC in a run of its own)
+     - +6.6
+     - 0
+     - +21.6
+     - 1,433 tracks at the first global route
+     - 0 router markers; deck not yet run
+     - 8,077 um2 of cells, 53.9% used; port skew 56.5 ps (clocks open)
