@@ -96,6 +96,154 @@ repair_slew_misses "slew repair"
 repair_clock_tree -max_skew 40 -judge_by skew -route_args $::all_args -extract_args [list -ext_model_file $rules]
 routed_figures "clock tree evened"
 
+# Late port registers
+# The port budgets hold where every register on a port path is clocked within
+# 50 ps of the mean arrival at each corner. Branches that route slower than the
+# tree's estimate leave a few of them later than that. The leaf buffers that
+# clock such registers are taken out, where the net above them is itself driven
+# by a tree buffer, and their registers hang on that net: one buffer stage less
+# makes them about 20 ps earlier. The flow reads these offsets about a fifth
+# smaller than the sign-off does (44.8 against 56.5 ps on one layout), so any
+# port register more than LATE_PORT_LIMIT (36 ps) late at the slow corner
+# counts. The change is routed and kept only if it routes clean.
+set ::late_port_limit 36.0
+
+proc clock_arrivals {clock corner} {
+  set head "([get_name $clock] ^) r "
+  set found {}
+  foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at >= 0 && [scan [string range $text $at+[string length $head] end] %f:%f early late] == 2} {
+      dict set found [get_full_name $cell] [expr {($early + $late) / 2}]
+    }
+  }
+  return $found
+}
+
+proc port_register_names {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni $clock_ports} {
+      lappend inputs $port
+    }
+  }
+  set names {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    dict set names [get_full_name [$pin instance]] 1
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    dict set names [get_full_name [$pin instance]] 1
+  }
+  return $names
+}
+
+# The leaf buffers above port registers later than the limit, which can go
+proc late_port_leaves {clock corner} {
+  set block [ord::get_db_block]
+  set arrivals [clock_arrivals $clock $corner]
+  if {[dict size $arrivals] == 0} {
+    utl::error FLW 75 "no register arrivals of [get_name $clock] found at $corner"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set ports [port_register_names]
+  set leaves {}
+  set late 0
+  set worst 0.0
+  dict for {name time} $arrivals {
+    set offset [expr {$time - $mean}]
+    if {![dict exists $ports $name]} {
+      continue
+    }
+    set worst [expr {max($worst, abs($offset))}]
+    if {$offset <= $::late_port_limit} {
+      continue
+    }
+    incr late
+    set inst [$block findInst $name]
+    set leaf [driver_inst [[$inst findITerm CLK] getNet]]
+    if {$leaf eq "" || ![string match BUF* [[$leaf getMaster] getName]]} {
+      continue
+    }
+    set parent [driver_inst [[$leaf findITerm A] getNet]]
+    if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
+      continue
+    }
+    dict set leaves [$leaf getName] $leaf
+  }
+  set text [format "%s at %s: mean arrival %.1f ps, port registers up to %.1f ps from it" \
+    [get_name $clock] $corner $mean $worst]
+  append text [format ", %d more than %.0f ps late, %d leaf buffers above them can go" \
+    $late $::late_port_limit [dict size $leaves]]
+  utl::info FLW 76 $text
+  return [dict values $leaves]
+}
+
+proc driver_inst {net} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc bypass_leaves {leaves} {
+  set block [ord::get_db_block]
+  global_route -start_incremental
+  foreach leaf $leaves {
+    set parent_net [[$leaf findITerm A] getNet]
+    set leaf_net [[$leaf findITerm Y] getNet]
+    set sinks {}
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm getInst] ne $leaf} {
+        lappend sinks $iterm
+      }
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $parent_net
+    }
+    utl::info FLW 77 "[$leaf getName] taken out, its [llength $sinks] registers now on [$parent_net getName]"
+    odb::dbInst_destroy $leaf
+    odb::dbNet_destroy $leaf_net
+    if {[$parent_net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$parent_net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$::all_args
+}
+
+set leaves [late_port_leaves [get_clocks clk] slow]
+if {[llength $leaves] > 0} {
+  begin_trial
+  bypass_leaves $leaves
+  set ::clock_tree_built 1
+  read_sdc [file normalize [file dirname [info script]]/../constraints/suni_ibc.sdc]
+  set_propagated_clock [all_clocks]
+  if {[routed_figures "late leaves taken out"] > 0} {
+    utl::warn FLW 78 "taking out the late leaves left route markers, and is taken back"
+    end_trial -undo
+  } else {
+    end_trial -keep
+    late_port_leaves [get_clocks clk] slow
+  }
+}
+
 # Setup and hold
 # Each round repairs, routes the changes and extracts again, and a round that
 # loses is taken back. The slew repair above stands in for the router's own.
