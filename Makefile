@@ -55,6 +55,11 @@ TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
            $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
            $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef \
            $(BUILD)/flow/ibc_window/views/ibc_window.lef
+# The clamp check takes the partition and the cells, and no SRAM, which it would count as a partition.
+CLAMP_LEFS = $(BUILD)/flow/ibc_window/views/ibc_window.lef \
+             $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+             $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+             $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 SIGNOFF_STEPS = signoff-partition signoff-top own-checks
 
 .PHONY: signoff signoff-partition signoff-top own-checks own-check-tests
@@ -84,6 +89,7 @@ own-checks:
 	@failed=""; \
 	$(MAKE) --no-print-directory -f tools/flat_timing.mk flat-timing || failed="$$failed flat-timing"; \
 	$(MAKE) --no-print-directory -f tools/netlist_sim.mk netsim netsim-faults || failed="$$failed netsim"; \
+	python3 scripts/check_clamps.py $(TOP_RESULTS)/6_final.def --lef $(CLAMP_LEFS) || failed="$$failed clamps"; \
 	python3 scripts/check_ir_margin.py $(BUILD)/signoff/ibc_window/report.json $(BUILD)/signoff/suni_ibc/report.json || failed="$$failed ir-margin"; \
 	$(MAKE) --no-print-directory -f flow/handoff.mk views-suni_ibc handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Good and bad inputs of the IR margin check and the top floorplan check."""
+"""Good and bad inputs of the IR margin check, the top floorplan check and the clamp check."""
 
 import os
 import subprocess
@@ -10,6 +10,8 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 IR_SCRIPT = os.path.join(ROOT, "scripts", "check_ir_margin.py")
 FLOORPLAN_SCRIPT = os.path.join(ROOT, "scripts", "check_top_floorplan.py")
+CLAMP_SCRIPT = os.path.join(ROOT, "scripts", "check_clamps.py")
+CLAMP_LEF = os.path.join(CASES, "clamp_ibc_window.lef")
 
 # Top reports against the partition's, and the line that each bad one must print
 IR_FAULTS = {
@@ -82,6 +84,37 @@ FLOORPLAN_PASSES = {
              "pins: 2 east, 9 north, 3 south, 2 west",
              "outbound SRAMs: u_outbound.u_sram_high.u_macro N, u_outbound.u_sram_low.u_macro FN"],
     "channel_at_limit": ["vertical channel 12.000 um"],
+}
+
+# Bad top DEFs of the clamp check (tests/cases/clamp_variants.py), and the lines that each must print: its
+# only FAIL lines, and the summary
+CLAMP_FAULTS = {
+    "buffer": ["FAIL u_window0/out_b reaches u_buffer (BUFx2_ASAP7_75t_R), which is no AND2x* clamp"],
+    "two_loads": ["FAIL u_window0/out_a has 2 loads on net u_clamp0.out_a_in (u_clamp0.out_a_iso[0]/A, u_spy/A), "
+                  "where only its clamp may read it"],
+    "top_pin": ["FAIL u_window0/out_c reaches top-level pin dbg_c on net u_clamp0.out_c_in"],
+    "far": ["FAIL clamp u_clamp0.out_a_iso[0] is 17.663 um from u_window0/out_a at (20.042, 37.000), over 10.0 um"],
+    "unconnected": ["FAIL u_window0/out_b is not connected"],
+    "no_partition": ["FAIL no partition outputs found", "partitions: none"],
+    "mirrored": ["FAIL clamp u_clamp0.out_a_iso[0] is 14.118 um from u_window0/out_a at (20.042, 23.000), over 10.0 um",
+                 "FAIL clamp u_clamp0.out_b_iso[0] is 22.282 um from u_window0/out_b at (27.500, 20.042), over 10.0 um",
+                 "FAIL clamp u_clamp0.out_c_iso[0] is 12.358 um from u_window0/out_c at (49.958, 36.000), over 10.0 um"],
+    "clamp_output": ["FAIL u_window0/out_a reaches u_clamp0.out_a_iso[0]/Y (AND2x2_ASAP7_75t_R), which is not an input"],
+    "shared": ["FAIL clamp u_clamp0.out_a_iso[0] is 35.026 um from u_window0/out_c at (49.958, 24.000), over 10.0 um",
+               "FAIL clamp u_clamp0.out_a_iso[0] reads 2 partition outputs: u_window0/out_a, u_window0/out_c"],
+    "clamp_unplaced": ["FAIL clamp u_clamp0.out_b_iso[0] of u_window0/out_b is not placed"],
+    "unreadable": ["FAIL cannot read", "clamp_unreadable.def line 10: invalid literal"],
+}
+
+# Layouts whose every partition output reaches its own clamp beside the pin, and lines of their report
+CLAMP_PASSES = {
+    "good": ["partitions: 1 of ibc_window: u_window0",
+             "clamps: 3 partition outputs checked, largest pin-to-clamp distance 2.665 um "
+             "(u_window0/out_a to u_clamp0.out_a_iso[0], measured to the clamp's origin), limit 10.0 um; 0 faults"],
+    "orient_s": ["clamps: 3 partition outputs checked, largest pin-to-clamp distance 2.665 um (u_window0/out_c to"],
+    "orient_fs": ["clamps: 3 partition outputs checked, largest pin-to-clamp distance 2.665 um (u_window0/out_a to"],
+    "orient_all": ["partitions: 8 of ibc_window: u_window0, u_window1, u_window2, u_window3, u_window4, u_window5, "
+                   "u_window6, u_window7", "clamps: 24 partition outputs checked"],
 }
 
 
@@ -192,6 +225,84 @@ class TopFloorplanTest(unittest.TestCase):
         status, output = self.check("no_such_layout", False)
         self.assertEqual(status, 1, output)
         self.assertIn("FAIL missing input", output)
+
+
+class ClampTest(unittest.TestCase):
+    def check(self, name, *arguments):
+        return run(CLAMP_SCRIPT, os.path.join(CASES, f"clamp_{name}.def"), *arguments)
+
+    def cell_lef(self):
+        path = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef", "asap7sc7p5t_28_R_1x_220121a.lef")
+        self.assertTrue(os.path.isfile(path), f"cell LEF missing (FLOW_HOME is {os.environ.get('FLOW_HOME')!r}): {path}")
+        return path
+
+    def test_good_layouts_pass(self):
+        for name, lines in CLAMP_PASSES.items():
+            with self.subTest(name):
+                status, output = self.check(name, "--lef", CLAMP_LEF)
+                self.assertEqual(status, 0, output)
+                self.assertEqual(output.splitlines()[-1], "clamp check: pass", output)
+                self.assertNotIn("FAIL", output)
+                for line in lines:
+                    self.assertIn(line, output)
+
+    def test_clamps_are_measured_from_their_centres(self):
+        # Every clamp of the good layouts stands with its centre 2.5 um outside its pin, in every orientation
+        for name in CLAMP_PASSES:
+            with self.subTest(name):
+                status, output = self.check(name, "--lef", CLAMP_LEF, "--lef", self.cell_lef())
+                self.assertEqual(status, 0, output)
+                self.assertIn("largest pin-to-clamp distance 2.500 um", output)
+                self.assertIn("measured to the clamp's centre", output)
+        status, output = self.check("far", "--lef", CLAMP_LEF, self.cell_lef())
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL clamp u_clamp0.out_a_iso[0] is 17.500 um from u_window0/out_a", output)
+
+    def test_bad_layouts_fail(self):
+        for name, lines in CLAMP_FAULTS.items():
+            with self.subTest(name):
+                status, output = self.check(name, "--lef", CLAMP_LEF)
+                self.assertEqual(status, 1, output)
+                self.assertNotIn("clamp check: pass", output)
+                for line in lines:
+                    self.assertIn(line, output)
+                self.assertEqual(sum(line.startswith("FAIL") for line in output.splitlines()),
+                                 sum(line.startswith("FAIL") for line in lines), output)
+                if name != "unreadable":
+                    self.assertEqual(output.splitlines()[-1], "clamp check: fail", output)
+
+    def test_limit_is_an_option(self):
+        status, output = self.check("good", "--lef", CLAMP_LEF, "--max-distance", "2")
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL clamp u_clamp0.out_a_iso[0] is 2.665 um from u_window0/out_a at (20.042, 37.000), over 2.0 um", output)
+        status, output = self.check("far", "--lef", CLAMP_LEF, "--max-distance", "18")
+        self.assertEqual(status, 0, output)
+
+    def test_long_lists_are_shortened(self):
+        status, output = self.check("many", "--lef", CLAMP_LEF)
+        self.assertEqual(status, 1, output)
+        lines = output.splitlines()
+        self.assertEqual(sum(line.endswith(" is not connected") for line in lines), 20, output)
+        self.assertIn("FAIL 4 more faults: 4 unconnected outputs", lines)
+        self.assertIn("24 faults", output)
+
+    def test_partition_lef_is_required(self):
+        status, output = self.check("good", "--lef", self.cell_lef())
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL u_window0 is an instance of ibc_window, which no LEF defines as a CLASS BLOCK macro", output)
+        status, output = self.check("good")
+        self.assertEqual(status, 2, output)
+        self.assertIn("--lef", output)
+        status, output = self.check("good", "--lef", os.path.join(CASES, "clamp_good.def"))
+        self.assertEqual(status, 1, output)
+        self.assertIn("no MACRO, LAYER or SITE in it", output)
+
+    def test_missing_inputs_fail(self):
+        for arguments in (("no_such_layout", "--lef", CLAMP_LEF), ("good", "--lef", os.path.join(CASES, "no_such.lef"))):
+            with self.subTest(arguments[0]):
+                status, output = self.check(*arguments)
+                self.assertEqual(status, 1, output)
+                self.assertIn("FAIL missing input", output)
 
 
 if __name__ == "__main__":
