@@ -839,12 +839,12 @@ With clock gating and the registered check copies the whole top synthesizes to
 25,636 cells with 10,269 registers and places at 36,104 cells (run *suni_ibc
 local check copies*), about 1.6 times the planned 16,000. The main item is the
 packers' beat registers, four engines with four 256-bit registers each (4,096
-flops). The final top has 52,999 cells, because the clock tree, 15,069 hold
-buffers (6,891 after the tree, mostly on the scan paths, and 7,970 in the last
-repair on the routed design, which keeps 20 ps of hold at every path) and the
-repairs come on top (run *suni_ibc outbound SRAMs at the band ends*). With four
-partitions of 10,622 cells, the block places 95,487 cells, against about
-104,000 planned.
+flops). The final top has 53,395 cells, because the clock tree, 15,354 hold
+buffers (6,891 after the tree, mostly on the scan paths, 92 on the global
+routes and 8,371 in the last repair on the routed design, which keeps 20 ps of
+hold at every path) and the repairs come on top (run *suni_ibc port skew
+repair*). With four partitions of 10,622 cells, the block places 95,883 cells,
+against about 104,000 planned.
 
 
 Floorplan
@@ -1030,6 +1030,13 @@ fast corners, with 30 ps setup and 8 ps hold uncertainty. Timing uses 5%
 derates, early and late, on cells and nets, and 10% on instances that have only
 a typical view (the SRAM macros). The top's tree is balanced to the partitions'
 insertion delay as their timing views give it.
+
+The port budgets hold only where every register on a port path is clocked
+within 50 ps of the tree's mean arrival. The tree is built on estimated wires,
+and its longest branches come out slower once routed. After routing, the leaf
+buffer above any port register that is more than 36 ps late at the slow corner
+is taken out, where a tree buffer drives the net above it, and its registers
+hang on that net (run *suni_ibc port skew repair*).
 
 The modes are ``func`` (partitions on), ``func_off`` (partitions off and
 clamped, a mode of the top only, where the clamps, the register port and the
