@@ -243,5 +243,50 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - 0
      - +21.6
      - 1,433 tracks at the first global route
-     - 0 router markers; deck not yet run
+     - 0 router markers; deck clean in 350 of 1,748 windows
      - 8,077 um2 of cells, 53.9% used; port skew 56.5 ps (clocks open)
+   * - suni_ibc clamp trials, trial 1 (clamps moved to their pins after global placement)
+     - after e2c0dbd
+     - detailed route and routed repair
+     - -14.1 (router's timing)
+     - not read
+     - +5.6 (router's timing)
+     - 1,281 tracks at the first global route
+     - 0 router markers
+     - 27,163 synthesized cells; 23 clamps over 10 um from their pins
+   * - suni_ibc clamp trials, trial 2 (as 1, with the port skew repair)
+     - after e2c0dbd
+     - detailed route and routed repair
+     - -13.5 (router's timing)
+     - not read
+     - +6.1 (router's timing)
+     - 1,281 tracks at the first global route
+     - 0 router markers
+     - 1 slew miss
+   * - suni_ibc clamp trials, trial 3 (clamps left to the placer)
+     - after e2c0dbd
+     - detailed route and routed repair
+     - +20.9 (router's timing)
+     - not read
+     - +21.1 (router's timing)
+     - 143 tracks at the first global route
+     - 0 router markers
+     - 923 slew misses; clamps up to 330 um from their pins
+   * - suni_ibc clamp trials, trial 4 (clamps fixed at their pins before placement)
+     - after e2c0dbd
+     - detailed route and routed repair
+     - -26.2 (router's timing)
+     - not read
+     - +19.9 (router's timing)
+     - 1,777 tracks at the first global route
+     - 0 router markers
+     - 7 slew misses
+   * - suni_ibc port skew repair
+     - e2bff8b
+     - whole sign-off
+     - +19.5
+     - 0
+     - +20.0
+     - 1,433 tracks at the first global route
+     - 0 router markers; deck clean in 350 of 1,748 windows
+     - 8,086 um2 of cells; port skew within 50 ps (clocks pass)

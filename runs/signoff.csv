@@ -17,16 +17,16 @@ ibc_window,wire_length_um,185064
 suni_ibc,bench_read_interval,3
 suni_ibc,bench_read_latency,10
 suni_ibc,bench_write_interval,6
-suni_ibc,cell_area_um2,8076.96
+suni_ibc,cell_area_um2,8085.57
 suni_ibc,core_area_um2,167302
 suni_ibc,die_area_um2,169179
 suni_ibc,excepted_endpoints,468
 suni_ibc,exceptions,17
-suni_ibc,hold_slack_ns,0.021563
+suni_ibc,hold_slack_ns,0.02004
 suni_ibc,max_delays_ns,1
 suni_ibc,period_ns,1
-suni_ibc,power_mw,278.122
-suni_ibc,setup_slack_ns,0.006637
+suni_ibc,power_mw,278.112
+suni_ibc,setup_slack_ns,0.019548
 suni_ibc,synth_cells,25653
 suni_ibc,timed_endpoints,70250
-suni_ibc,wire_length_um,1.16629e+06
+suni_ibc,wire_length_um,1.16667e+06

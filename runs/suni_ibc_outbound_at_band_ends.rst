@@ -113,7 +113,7 @@ The whole sign-off but the DRC deck ran on nine threads in 25 minutes, with ``--
      - 52,999, 8,077 um2 (53.9% used)
    * - hold buffers
      - 7,346
-     - 15,069 (6,891 after the tree, 92 on the global routes, 7,970 in the routed repair)
+     - 14,953 (6,891 after the tree, 92 on the global routes, 7,970 in the routed repair)
    * - power at the workload
      - 277.3 mW
      - 278.1 mW
@@ -135,4 +135,14 @@ passes (1.1998:1, channels 10.008 um, nothing in the keep-out below M8, the SRAM
 every pin on its edge, signal wiring on M2 to M7); the SLVT share is 6.2%; the pin order is
 unchanged.
 
-The DRC deck has not yet been run on this layout; the top's ``drc`` item stays open.
+The DRC deck ran on this layout in a run of its own, on eight threads in 33 minutes, after the
+layout had been built again from the same commit (the route stage's figures came out the same)::
+
+    FAIL  drc          3 of 4 items passed, 1961 s
+        fail pending/*: nothing fails under the pending row suni_ibc:drc: remove the row
+        note: the deck ran on 350 of the die's 1748 windows; --seed draws others
+        note: 343091 markers lie in 16 rules that stock blocks break too, and are not judged
+
+So the two V2.S.2 markers of the layout before it are gone with the V2 blockages at the partition
+edges, and every judged rule is clean in the windows that the deck drew. The only failure is the
+pending row, which the next run no longer carries.

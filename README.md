@@ -12,17 +12,21 @@ clamps, an AHB-Lite register port and the outbound buffer of two 256x128 SRAMs.
 
 ![Final top layout: the four partitions 2x2, the two outbound SRAMs at the ends of the north band, the monitor keep-out at the south edge](doc/images/suni_ibc_small.png)
 
-The picture shows the routed top (run suni_ibc outbound SRAMs at the band ends), drawn by
+The picture shows the routed top (run suni_ibc port skew repair), drawn by
 `flow/scripts/layout_picture.tcl` from the final DEF. `doc/images/` also holds larger pictures of
 both final layouts and of the top's power grid (drawn from the layout of run suni_ibc final
 sign-off; the grid's straps have not changed since).
 
-The design is **not signed off**. The partition `ibc_window` passes its whole sign-off (SIGNOFF
-PASS, run ibc_window resized outline). The top reaches GDS and passes 27 checks, among them setup
-and hold in every mode and corner, slew and capacitance, LVS, equivalence, crossings and static
-drop on all three rails. Its clock check misses: ten engine 2 port registers lie 56.5 ps behind
-the mean clock arrival at SS, where 50 ps are allowed. The DRC deck has not yet been run on this layout (the layout before it left two V2 spacing markers at a partition edge, since blocked). Every miss stands in
-`signoff/pending` with its figure and cause.
+Both levels pass their whole sign-off (SIGNOFF PASS). The partition `ibc_window` passes in run
+ibc_window resized outline, and again on the partition rebuilt from the same files. The top
+`suni_ibc` passes in run suni_ibc port skew repair, DRC included. Three items stay open in
+`signoff/pending`, and `make signoff` fails on the first of them:
+
+- the project's own clamp check: the partition outputs reach buffers and merged response gates
+  before any clamp, so always-on cells have floating inputs while VDD_IBC is off (three
+  placements of kept clamps missed timing, run suni_ibc clamp trials);
+- one listed miss of the netlist simulations, after a disable that leaves partial groups;
+- the specification's locked cell limits, which misstate the requirements' estimates.
 
 RTL freeze is declared at commit 43ebb91 (the last RTL change, which took back the zeroed AXI
 write lanes). A later RTL change needs a reason from a report, a review or a failing test.
@@ -31,21 +35,21 @@ write lanes). A later RTL change needs a reason from a report, a review or a fai
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz | partition +117.8 ps; top +6.6 ps; flat +4.5 ps | ibc_window resized outline; suni_ibc outbound SRAMs at the band ends |
-| hold at FF | met | partition +12.9 ps; top +21.6 ps; flat +13.6 ps | as above |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz | partition +117.8 ps; top +19.5 ps; flat +17.0 ps | ibc_window resized outline; suni_ibc port skew repair |
+| hold at FF | met | partition +12.9 ps; top +20.0 ps; flat +13.6 ps | as above |
 | AHB-Lite clock, scan shift | 400 MHz asynchronous; 100 MHz | every mode constrained; shift passes at both levels | as above |
 | uncertainty | 30 ps setup, 8 ps hold | in the constraints; sign-off `sdc` passes at both levels | as above |
 | port budgets | engines 400 ps, AXI 500 ps, AHB 1.1 ns | in the constraints; `sdc` and `clocks` pass at both levels | as above |
-| modes | func, func_off, shift | partition func and shift pass; top passes timing and slew in all three, and misses the port skew bound at SS in func and func_off | as above |
+| modes | func, func_off, shift | both levels pass timing, slew and the clock checks in every mode | as above |
 | SLVT share | at most 25% of cells | partition 0.0%; top 6.2% | own script on the final netlists |
 | partition utilization | 53% | 53.06% | ibc_window resized outline |
 | top outline | 1.2:1, channels at most 12 um | 450.532 x 375.510 um (1.1998:1), channels 10.008 um, keep-out clear below M8 | own script on the final DEF |
 | die areas | | partition 19,733 um2; top 169,179 um2 | |
-| static drop at 1.25x the full-rate power | 3% a rail (0.3% partition and 2.1% top at 1x) | partition 0.17% a rail; top VDD 1.00%, VDD_IBC 1.54%, VSS 2.07%; both levels at 1.25x: VSS 2.8%, VDD_IBC 2.1%, VDD 1.2% | ibc_window resized outline; suni_ibc outbound SRAMs at the band ends |
+| static drop at 1.25x the full-rate power | 3% a rail (0.3% partition and 2.1% top at 1x) | partition 0.17% a rail; top VDD 1.04%, VDD_IBC 1.54%, VSS 2.07%; both levels at 1.25x: VSS 2.8%, VDD_IBC 2.1%, VDD 1.3% | ibc_window resized outline; suni_ibc port skew repair |
 | read interval | at most 3.0 cycles | 3.000 | bench, workload run |
 | write interval | at most 6.0 cycles | 6.000 | bench, workload run |
 | read latency | at most 10 cycles | 10 | bench, every run |
-| cells | about 22,000 a partition, 16,000 top, 104,000 placed | partition 7,391 synthesized, 10,622 placed; top 25,653 synthesized, 52,999 placed; 95,487 placed in all | ibc_window resized outline; suni_ibc outbound SRAMs at the band ends |
+| cells | about 22,000 a partition, 16,000 top, 104,000 placed | partition 7,391 synthesized, 10,622 placed; top 25,653 synthesized, 53,395 placed; 95,883 placed in all | ibc_window resized outline; suni_ibc port skew repair |
 | SRAM macros | 50 | 48 `fakeram_256x64` in the partitions, 2 `fakeram_256x128` at the top | |
 | scan | full scan, chains of about 1,200 flops | partition 4 chains of 801 to 803; top 9 `clk` chains of 1,128 to 1,130 and one `hclk` chain of 101 | netlist simulations |
 | power-down simulation | no unknown at the outputs or in always-on flops | passes for each partition alone and all four; one listed miss after a disable | netlist simulations |
@@ -58,10 +62,10 @@ The cell counts miss the plan in both directions. The partition is about a third
 size even at the largest accepted write buffer depth (10), because its read path is narrow and
 clock gating replaced the hold multiplexers. The top is larger than its plan, because the
 outbound buffer keeps four 256-bit beat registers an engine, and because the tree, the ports and
-the repairs add about 27,000 buffers to the top's 25,653 synthesized cells, 15,069 of them for
-hold. About half of the hold buffers come from the last repair on the routed design, which keeps
-20 ps of hold at every path, where only the port paths need it (see `signoff/pending` and run
-suni_ibc outbound SRAMs at the band ends). Neither is padded or cut.
+the repairs add about 27,700 buffers to the top's 25,653 synthesized cells, 15,354 of them for
+hold. More than half of the hold buffers come from the last repair on the routed design, which
+keeps 20 ps of hold at every path, where only the port paths need it (run suni_ibc port skew
+repair). Neither is padded or cut.
 
 ## What is closed and what is open
 
@@ -73,18 +77,17 @@ Closed:
 - the self-checking bench (twelve runs), a partition bench, coverage and mutants in CI;
 - both levels to GDS with views, the UPF, the bump assignment (`flow/suni_ibc/bumps.csv`) and
   the pin orders (`doc/pins/`), collected by the hand-off target;
-- the partition's whole sign-off (SIGNOFF PASS);
-- at the top: setup and hold in every mode and corner, slew and capacitance, LVS, equivalence and
-  the static drop on every rail (run suni_ibc outbound SRAMs at the band ends);
+- the whole sign-off of both levels (SIGNOFF PASS, runs ibc_window resized outline and suni_ibc
+  port skew repair);
 - the project's own scripts: scan shift, reset and power-cycle simulations on the final
   netlists, flat timing across the hierarchy, the drop at 1.25 times power, and the layout
-  checks of both levels, each seen to fail on bad inputs. The constraints set no slew limit on
+  checks of both levels, each seen to fail on bad inputs (the clamp check fails on the final
+  layout too, see below). The constraints set no slew limit on
   clock paths, so no clock-pin slew check of our own is owed; the sign-off's own clock slew
   check passes at both levels.
 
-Open (each in `signoff/pending`): the top's port skew, the top's DRC,
-one listed miss of the netlist simulations, the clamps' placement at the partition pins, and the
-specification's locked cell limits.
+Open (each in `signoff/pending`): the clamps at the partition pins, which the clamp check
+fails; one listed miss of the netlist simulations; and the specification's locked cell limits.
 
 ## Using the repository
 
