@@ -157,6 +157,8 @@ def read_def(path, partition_outputs):
                         raise ValueError(f"{section} before COMPONENTS")
                 continue
             if stripped == "END " + section:
+                if statement.strip():
+                    raise ValueError(f"a statement of {section} is not closed before its END")
                 section = None
                 continue
             if section == "COMPONENTS":
@@ -348,6 +350,8 @@ def main():
     parser.add_argument("--lef", action="extend", nargs="+", required=True,
                         help="LEF of the partition (CLASS BLOCK), and optionally of the standard cells, so that "
                              "clamps are measured from their centres")
+    parser.add_argument("--partitions", type=int,
+                        help="number of partitions that the layout must hold; any other count fails")
     parser.add_argument("--max-distance", type=float, default=MAX_DISTANCE,
                         help=f"largest distance from a partition output pin to its clamp, in um (default {MAX_DISTANCE})")
     arguments = parser.parse_args()
@@ -375,6 +379,9 @@ def main():
         return 1
 
     faults, summary = check(design, macros, arguments.max_distance)
+    if arguments.partitions is not None and len(summary["partitions"]) != arguments.partitions:
+        faults.insert(0, ("wrong partition counts", f"the layout holds {len(summary['partitions'])} partitions "
+                          f"of the given LEFs, not {arguments.partitions}"))
     for _, text in faults[:MAX_LINES]:
         print(f"FAIL {text}")
     if len(faults) > MAX_LINES:

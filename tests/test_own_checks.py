@@ -3,6 +3,7 @@
 
 import os
 import subprocess
+import tempfile
 import sys
 import unittest
 
@@ -257,6 +258,38 @@ class ClampTest(unittest.TestCase):
         status, output = self.check("far", "--lef", CLAMP_LEF, self.cell_lef())
         self.assertEqual(status, 1, output)
         self.assertIn("FAIL clamp u_clamp0.out_a_iso[0] is 17.500 um from u_window0/out_a", output)
+
+    def test_partition_count(self):
+        # A partition whose master no LEF names is no partition to the check, so the count catches it
+        with open(os.path.join(CASES, "clamp_good.def")) as source:
+            text = source.read()
+        self.assertIn(" ibc_window ", text)
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "renamed.def")
+            with open(path, "w") as target:
+                target.write(text.replace(" ibc_window ", " ibc_window_x ", 1))
+            status, output = run(CLAMP_SCRIPT, path, "--lef", CLAMP_LEF, "--partitions", "1")
+            self.assertEqual(status, 1, output)
+            self.assertIn("FAIL the layout holds 0 partitions of the given LEFs, not 1", output)
+        status, output = self.check("good", "--lef", CLAMP_LEF, "--partitions", "1")
+        self.assertEqual(status, 0, output)
+        status, output = self.check("good", "--lef", CLAMP_LEF, "--partitions", "4")
+        self.assertEqual(status, 1, output)
+        self.assertIn("FAIL the layout holds 1 partitions of the given LEFs, not 4", output)
+
+    def test_open_statement_fails(self):
+        with open(os.path.join(CASES, "clamp_good.def")) as source:
+            lines = source.read().splitlines()
+        end = lines.index("END COMPONENTS")
+        self.assertTrue(lines[end - 1].rstrip().endswith(";"))
+        lines[end - 1] = lines[end - 1].rstrip()[:-1]
+        with tempfile.TemporaryDirectory() as folder:
+            path = os.path.join(folder, "open.def")
+            with open(path, "w") as target:
+                target.write("\n".join(lines) + "\n")
+            status, output = run(CLAMP_SCRIPT, path, "--lef", CLAMP_LEF)
+            self.assertEqual(status, 1, output)
+            self.assertIn("is not closed before its END", output)
 
     def test_bad_layouts_fail(self):
         for name, lines in CLAMP_FAULTS.items():
