@@ -102,11 +102,18 @@ routed_figures "clock tree evened"
 # tree's estimate leave a few of them later than that. The leaf buffers that
 # clock such registers are taken out, where the net above them is itself driven
 # by a tree buffer, and their registers hang on that net: one buffer stage less
-# makes them about 20 ps earlier. The flow reads these offsets about a fifth
-# smaller than the sign-off does (44.8 against 56.5 ps on one layout), so any
-# port register more than LATE_PORT_LIMIT (36 ps) late at the slow corner
-# counts. The change is routed and kept only if it routes clean.
+# makes them about 20 ps earlier. The flow reads these offsets 0.71 to 0.79
+# times the sign-off's (34.9 against 49.3 ps and 44.8 against 56.5 ps on two
+# registers), so any port register more than LIMIT late at the slow corner
+# counts, 36 ps unless LATE_PORT_LIMIT gives another for a trial. Only leaves
+# of a few registers go: a leaf of 19 taken out slowed the net above it so far
+# that port registers ended 91 ps late. The change is routed, and kept only if
+# it routes clean and the port register furthest from the mean comes nearer.
 set ::late_port_limit 36.0
+if {[info exists ::env(LATE_PORT_LIMIT)]} {
+  set ::late_port_limit $::env(LATE_PORT_LIMIT)
+}
+set ::late_leaf_registers 4
 
 proc clock_arrivals {clock corner} {
   set head "([get_name $clock] ^) r "
@@ -179,6 +186,9 @@ proc late_port_leaves {clock corner} {
     if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} {
       continue
     }
+    if {[llength [[[$leaf findITerm Y] getNet] getITerms]] > $::late_leaf_registers + 1} {
+      continue
+    }
     dict set leaves [$leaf getName] $leaf
   }
   set text [format "%s at %s: mean arrival %.1f ps, port registers up to %.1f ps from it" \
@@ -186,6 +196,7 @@ proc late_port_leaves {clock corner} {
   append text [format ", %d more than %.0f ps late, %d leaf buffers above them can go" \
     $late $::late_port_limit [dict size $leaves]]
   utl::info FLW 76 $text
+  set ::late_port_worst $worst
   return [dict values $leaves]
 }
 
@@ -229,18 +240,21 @@ proc bypass_leaves {leaves} {
 }
 
 set leaves [late_port_leaves [get_clocks clk] slow]
+set before $::late_port_worst
 if {[llength $leaves] > 0} {
   begin_trial
   bypass_leaves $leaves
   set ::clock_tree_built 1
   read_sdc [file normalize [file dirname [info script]]/../constraints/suni_ibc.sdc]
   set_propagated_clock [all_clocks]
-  if {[routed_figures "late leaves taken out"] > 0} {
-    utl::warn FLW 78 "taking out the late leaves left route markers, and is taken back"
+  set markers [routed_figures "late leaves taken out"]
+  late_port_leaves [get_clocks clk] slow
+  if {$markers > 0 || $::late_port_worst >= $before} {
+    utl::warn FLW 78 [format "taking out the late leaves left %d route markers and port registers up to %.1f ps late, and is taken back" \
+      $markers $::late_port_worst]
     end_trial -undo
   } else {
     end_trial -keep
-    late_port_leaves [get_clocks clk] slow
   }
 }
 
