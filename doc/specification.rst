@@ -654,6 +654,12 @@ whose other input is NOT clamp, where clamp = POWER.clamp AND NOT
 ``test_mode`` term it would cut all sixteen partition chains during shift
 whenever it held 1. Shift is a partitions-on mode.
 
+The layout does not yet meet the first sentence. Synthesis merges the AND gates
+into the response multiplexers and the repairs buffer the partition outputs,
+so most outputs reach an always-on buffer or a merged gate first. The clamp
+check of our own fails on the final layout, and keeping the gates as cells at
+the pins has not yet closed timing (run *suni_ibc clamp trials*).
+
 Each partition's clock passes its own clock gate, enabled by POWER.clock_enable,
 so the clock can run through a restart. The partition's ``rst_n`` comes from a
 flop in the top that is low while the core reset or POWER.restart is asserted.
@@ -925,7 +931,8 @@ middle of the north edge, because the placer keeps the AXI write data
 registers in the middle of the band either way. The west and east bands (20 um) hold
 the engine port units, engines 0 and 1 on the west edge with engine 0 in the
 north half, and engines 2 and 3 on the east edge with engine 3 in the north
-half. Clamps and port registers sit in the bands at the partitions' pins.
+half. Port registers sit in the bands at the partitions' pins, and the clamps
+are planned there too.
 
 The long routes are neighbour traffic. Partition 1's neighbour pins are near
 the die's south-west corner and serve engine 2 on the east edge, and partition

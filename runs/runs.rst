@@ -290,3 +290,21 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - 1,433 tracks at the first global route
      - 0 router markers; deck clean in 350 of 1,748 windows
      - 8,086 um2 of cells; port skew within 50 ps (clocks pass)
+   * - suni_ibc port skew repair, trial at 32 ps (any leaf)
+     - after 1576077
+     - detailed route and routed repair
+     - +23.0 (router's timing)
+     - not read
+     - +20.7 (router's timing)
+     - 1,433 tracks at the first global route
+     - 0 router markers
+     - latest port register 91.1 ps late in the flow's timing
+   * - suni_ibc port skew repair, trial at 32 ps (leaves of four registers at most)
+     - after 1576077
+     - detailed route and routed repair
+     - +21.0 (router's timing)
+     - not read
+     - +20.8 (router's timing)
+     - 1,433 tracks at the first global route
+     - 0 router markers
+     - latest port register 37.3 ps late in the flow's timing

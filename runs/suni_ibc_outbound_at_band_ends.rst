@@ -5,12 +5,9 @@ After the routed repair (run suni_ibc routed repair) the top still missed setup 
 60 pins broke the slew limit, all on nets between the engine bands and the outbound packers. Each
 ``fakeram_256x128`` is 84 um tall, and the pair stood back to back at the centre of the 92 um
 north band, so every east-west net of the band had to cross it on M5 to M7 or squeeze through the
-4 um above and below it. The router named the cause itself::
-
-    [WARNING DRT-9910] 1916 violations are left after 5 rounds; this call does not close the route.
-    [INFO DRT-9984] Why: the count falls too slowly to reach 0 (1528 to 1531 in 16 passes). Cure:
-      fewer wires over blocks (most over u_outbound.u_sram_high.u_macro): move or turn them so
-      that buses go round, widen the channels, or thin out the supply straps that cross them.
+4 um above and below it. The router named the cause itself: 1,916 violations were left after
+five rounds, the count had stalled at about 1,530, and most of the wires over blocks lay over
+``u_outbound.u_sram_high.u_macro``. Its messages are quoted in the tools' log excerpts.
 
 The SRAMs cannot be turned: their pins are reached only by M4 wires along the macro's west edge
 (record ibc_window rotated SRAM row). So the low half now stands at the west end of the band,
@@ -61,7 +58,7 @@ The port registers of engines 1 and 2 sit at the south ends of the west and east
 longest branches of the tree. The tree is balanced on estimated wires, and these branches came
 out about 35 ps slower once routed: at the tree step the engine 1 write data registers were 3 to
 38 ps behind the mean, after routing 24 to 76 ps. The evening of the routed tree
-(``repair_clock_tree``) found no round that kept every other check, and was taken back.
+found no round that kept every other check, and was taken back.
 
 Final run
 ---------
@@ -143,6 +140,6 @@ layout had been built again from the same commit (the route stage's figures came
         note: the deck ran on 350 of the die's 1748 windows; --seed draws others
         note: 343091 markers lie in 16 rules that stock blocks break too, and are not judged
 
-So the two V2.S.2 markers of the layout before it are gone with the V2 blockages at the partition
-edges, and every judged rule is clean in the windows that the deck drew. The only failure is the
+So the two V2.S.2 markers of the layout before it are absent from the 350 windows that the deck
+drew, with the V2 blockages at the partition edges, and every judged rule is clean there. The only failure is the
 pending row, which the next run no longer carries.

@@ -1,13 +1,12 @@
 suni_ibc port skew repair
 =========================
 
-The layout of run suni_ibc outbound SRAMs at the band ends missed only the port skew bound: ten
-write data registers of engine 2 were clocked 56.5 ps after the mean arrival at SS, where the
-port budgets allow 50. They share one clock gate (``clockgate$_481``, 16 registers), below which
-the tree builder had put four levels of buffers, the last of them eight leaves of one to three
-registers each.
-The flow's own timing on the routed design showed the same registers, at 44.8 ps. Their clock
-latency at SS, at the capture edge::
+The layout of run suni_ibc outbound SRAMs at the band ends missed only the port skew bound. Write
+data registers of engine 2 were clocked up to 56.5 ps after the mean arrival at SS (10 of 2,375
+port registers over 50 ps), where the port budgets allow 50. They share one clock gate
+(``clockgate$_481``, 16 registers), below which the tree builder had put four levels of buffers,
+the last of them eight leaves of one to three registers each. The flow's own timing on the routed
+design showed the same registers, at 44.8 ps. Their clock latency at SS, at the capture edge::
 
     clockgate$_481/GCLK         (ICGx2)    393.0 ps
     clkbuf_0__12574_/Y          (BUFx16f)  419.1
@@ -18,8 +17,9 @@ latency at SS, at the capture edge::
 The routed repair now takes out the leaf buffer above any port register that is more than 36 ps
 late at the slow corner, where a tree buffer drives the net above the leaf, and hangs the leaf's
 registers on that net. It does so before its timing repair, so that hold is repaired on the new
-tree, and keeps the change only if it routes clean. The flow reads these offsets about a fifth
-smaller than the sign-off (44.8 against 56.5 ps), hence the 36 ps. On this layout five leaves went
+tree, and keeps the change only if it routes clean and the port register furthest from the mean
+comes nearer.
+Only leaves of four registers or fewer go. On this layout five leaves went
 (``clkbuf_leaf_3__12574_`` to ``clkbuf_leaf_7__12574_``, ten registers)::
 
     [INFO FLW-0076] clk at slow: mean arrival 519.9 ps, port registers up to 44.8 ps from it,
@@ -32,7 +32,40 @@ smaller than the sign-off (44.8 against 56.5 ps), hence the 36 ps. On this layou
 
 The 15 registers still over 36 ps in the flow's timing are engine 3's, hung directly on the first
 buffer below their clock gate, where no leaf can go. The top was built again from the route stage
-(8 minutes on six threads); everything before it is the same as in the run before.
+(8 minutes on six threads). Everything before it is the same as in the run before.
+
+Limit
+-----
+
+The flow reads the offsets 0.71 to 0.79 times the sign-off's. Engine 2's ``port_data[190]``, the
+latest port register at the sign-off (49.3 ps), reads 34.9 ps in the flow, and the registers of
+the first run read 44.8 against 56.5 ps. Two trials with a limit of 32 ps did not do better.
+
+.. list-table::
+   :header-rows: 1
+
+   * - limit
+     - leaves taken out
+     - port register furthest from the mean (flow, SS)
+     - routed repair (flow)
+   * - 36 ps (this run)
+     - five, of one to three registers
+     - 44.8 to 36.9 ps
+     - +21.5 ps, +20.6 ps
+   * - 32 ps, any leaf
+     - also ``clkbuf_leaf_107_clk`` with 19 registers, which slowed the net above it
+     - 44.8 to 91.1 ps
+     - +23.0 ps, +20.7 ps
+   * - 32 ps, leaves of four registers at most
+     - eight
+     - 44.8 to 37.3 ps
+     - +21.0 ps, +20.8 ps
+
+So the limit stays at 36 ps. The repair now takes out only leaves of four registers or fewer, and
+takes back any change that leaves a port register further from the mean than before. With those
+two rules in the script, the route stage was run once more at 36 ps and gave the same layout
+(database, DEF, netlist and parasitics byte for byte, and the same GDS by a layout comparison), so
+the sign-off below stands for the committed script.
 
 Sign-off
 --------
@@ -86,12 +119,12 @@ a larger first buffer below the gate.
 
 The own checks on this layout: flat timing passes (setup +21.7 ps at SS in func and +17.0 ps in
 func_off, hold +13.6 ps at FF, every shift session passes); the netlist simulations pass, each
-fault copy failing as it must; the drop at 1.25 times power is 2.8% on VSS, 2.1% on VDD_IBC and 1.3% on VDD (pass); the floorplan check passes (1.1998:1, signal wiring on
-M2 to M7 only); the SLVT share is 6.2%. The clamp check fails, as on every layout so far (1,552 of
-1,564 partition outputs reach something other than one AND2 clamp; see run suni_ibc clamp
-trials).
+fault copy failing as it must; the drop at 1.25 times power is 2.8% on VSS, 2.1% on VDD_IBC and
+1.3% on VDD (pass); the floorplan check passes (1.1998:1, signal wiring on M2 to M7 only); the
+SLVT share is 6.2%. The clamp check fails, as on every layout so far, on 1,552 of the 1,564
+partition outputs (see run suni_ibc clamp trials).
 
 The clock latency is 530 ps, the skew 73 ps and the worst clock-pin slew 36 ps. The pin orders of
 both levels and the bump sources are the same as before. The partition was built again from the
-same files in this session, and its whole sign-off passed again with the same figures (setup
+same files before this run, and its whole sign-off passed again with the same figures (setup
 +117.8 ps, hold +12.9 ps).

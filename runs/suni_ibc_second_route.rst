@@ -25,13 +25,15 @@ port's reference register) widen that at every port path. Hold took 7,400 buffer
 Global routing
 --------------
 
-The stock repair after global routing stopped the run::
+The stock repair after global routing stopped the run. It found 14,251 nets into or over blocks
+that it wanted sharper edges on, inserted 57,982 buffers in 48,023 nets, and global routing then
+found 14% of the die asking for more than detailed routing can fill, up to 354% near (20.5,
+273.6) um::
 
-    [INFO RSZ-9972] Found 14251 net(s) into or over blocks that need sharper edges.
     [INFO RSZ-0038] Inserted 57982 buffers in 48023 nets.
-    [WARNING GRT-9012] 14% of the die asks for more than detailed routing can fill, up to 354%
-    near (20.5, 273.6) um.
     [ERROR GRT-0232] Routing congestion too high.
+
+The router's own messages of this run are quoted in the tools' log excerpts.
 
 Before that repair the global routes had no edge without free tracks (2.2% of the die above
 100%, 141% at worst near the AXI pins). The repair buffers nets that cross a partition on M7

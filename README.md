@@ -14,12 +14,13 @@ clamps, an AHB-Lite register port and the outbound buffer of two 256x128 SRAMs.
 
 The picture shows the routed top (run suni_ibc port skew repair), drawn by
 `flow/scripts/layout_picture.tcl` from the final DEF. `doc/images/` also holds larger pictures of
-both final layouts and of the top's power grid (drawn from the layout of run suni_ibc final
-sign-off; the grid's straps have not changed since).
+both final layouts and of the top's power grid, drawn from the final DEFs.
 
 Both levels pass their whole sign-off (SIGNOFF PASS). The partition `ibc_window` passes in run
 ibc_window resized outline, and again on the partition rebuilt from the same files. The top
-`suni_ibc` passes in run suni_ibc port skew repair, DRC included. Three items stay open in
+`suni_ibc` passes in run suni_ibc port skew repair, DRC included. The DRC deck draws 350 of the
+top's 1,748 windows, leaves out 16 rules that the stock cells break too, and sees the outbound
+SRAMs only as their LEF pins. Three items stay open in
 `signoff/pending`, and `make signoff` fails on the first of them:
 
 - the project's own clamp check: the partition outputs reach buffers and merged response gates
