@@ -55,11 +55,20 @@ routed_figures "routed"
 # repair also buffers every net that crosses a partition for the coupling there
 # (6,060 buffers in a trial), which no limit asks for, and the top then no
 # longer routes. Every other net is held while it runs.
+# A net that runs along a channel or over a partition has no room for a
+# buffer on the way, and one such net of 215 um stayed 0.4 ps over the limit
+# with a BUFx10 at its head. The nets that miss are moved up to M5 to M7,
+# whose wires have less resistance, and routed again.
 proc repair_slew_misses {label} {
   set misses [slew_miss_nets]
   if {[llength $misses] > 0} {
     begin_trial
     set block [ord::get_db_block]
+    set names {}
+    foreach net $misses {
+      lappend names [string map {[ \\[ ] \\]} [$net getName]]
+    }
+    set_net_routing -layers M5-M7 [get_nets $names]
     set held {}
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net isDoNotTouch] || $net in $misses} {
@@ -69,6 +78,11 @@ proc repair_slew_misses {label} {
       lappend held $net
     }
     global_route -start_incremental
+    foreach net $misses {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
     repair_design -slew_margin 15 -cap_margin 15
     foreach net $held {
       $net setDoNotTouch 0
