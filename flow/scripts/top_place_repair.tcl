@@ -26,21 +26,3 @@ utl::info FLW 37 "Placement violations [check_placement -verbose]."
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_tns -digits 1
-
-# Clamp bands
-# The bands only guide the spreading. They go once the cells are legal, so
-# that the layout carries no regions, and later legalizing moves a clamp by
-# a few sites at most.
-set bands 0
-foreach group [[ord::get_db_block] getGroups] {
-  if {[string match clamps_* [$group getName]]} {
-    odb::dbGroup_destroy $group
-    incr bands
-  }
-}
-foreach region [[ord::get_db_block] getRegions] {
-  if {[string match clamps_* [$region getName]]} {
-    odb::dbRegion_destroy $region
-  }
-}
-utl::info FLW 66 "$bands clamp bands taken out"

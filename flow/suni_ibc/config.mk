@@ -16,9 +16,6 @@ export VERILOG_FILES ?= $(PROJECT_ROOT)/rtl/ibc_pkg.sv \
     $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SDC_FILE ?= $(PROJECT_ROOT)/constraints/suni_ibc.sdc
 export SYNTH_BLACKBOXES = ibc_window
-# Each partition output passes one clamp gate, which synthesis keeps as written, so that nothing
-# but that gate reads the floating pin while VDD_IBC is off.
-export SYNTH_DONT_TOUCH_CELLS = u_clamp0 u_clamp1 u_clamp2 u_clamp3
 
 # Partition abstract and outbound SRAMs
 PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/ibc_window/views
@@ -55,9 +52,6 @@ export BUMP_FILE = $(TOP_FLOW_DIR)/bumps.csv
 export PLACE_DENSITY ?= 0.45
 export GPL_TIMING_DRIVEN ?= 1
 export GPL_ROUTABILITY_DRIVEN ?= 1
-# Each partition's clamps are held to short bands outside its output pins while the cells are
-# spread, and the scan chains are stitched after the timing-driven placement.
-export PRE_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/top_clamp_regions.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
 
