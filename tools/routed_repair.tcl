@@ -50,25 +50,70 @@ set_opt_config -keep_port_buffers 1
 
 routed_figures "routed"
 
+# Slews as the sign-off reads them
+# The sign-off extracts with OpenRCX, which leaves a straight wire as one
+# resistor however long. On runs of 210 to 220 um
+# along the vertical channel it read slews 1.1 to 1.8 times this tool's
+# extraction (477 against 306 ps on one net, where 320 are allowed). The
+# step ends by extracting the routed DEF with OpenRCX as well and warns of
+# every net within 5% of the limit there, so that such a layout is known
+# before the sign-off runs.
+set ::rcx_slew_limit [expr {0.95 * 320.0}]
+set ::rcx_script [file normalize [file dirname [info script]]/../flow/scripts/rcx_extract.tcl]
+set ::rcx_cut_ohms {}
+set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
+foreach line [split [read $rc_file] "\n"] {
+  if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> cut kilohms]} {
+    lappend ::rcx_cut_ohms $cut [expr {1000.0 * $kilohms}]
+  }
+}
+close $rc_file
+if {[llength $::rcx_cut_ohms] == 0} {
+  utl::error FLW 81 "no via resistance found in $::env(PLATFORM_DIR)/setRC.tcl"
+}
+
+proc rcx_slow_nets {label} {
+  set def $::env(RESULTS_DIR)/5_2_route_rcx.def
+  set spef $::env(RESULTS_DIR)/5_2_route_rcx.spef
+  set log $::env(LOG_DIR)/5_2_route_rcx.log
+  file delete $spef
+  write_def $def
+  set ::env(RCX_DEF) $def
+  set ::env(RCX_SPEF) $spef
+  set ::env(RCX_CUT_OHMS) $::rcx_cut_ohms
+  set ::env(RCX_LEFS) [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  if {[catch {exec openroad -no_splash -no_init -threads $::env(NUM_CORES) -exit $::rcx_script >& $log}] || ![file exists $spef]} {
+    utl::error FLW 82 "the OpenRCX extraction failed, see $log"
+  }
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [string map {[ \\[ ] \\]} [$net getName]]]] {
+      if {[$pin is_load] && max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::rcx_slew_limit} {
+        lappend found $net
+        break
+      }
+    }
+  }
+  utl::info FLW 80 [format "%s: %d nets with slews over %.0f ps in the OpenRCX extraction" \
+    $label [llength $found] $::rcx_slew_limit]
+  return $found
+}
+
 # Slew
 # Only the nets that break the slew limit are buffered. Left to itself, the
 # repair also buffers every net that crosses a partition for the coupling there
 # (6,060 buffers in a trial), which no limit asks for, and the top then no
 # longer routes. Every other net is held while it runs.
-# A net that runs along a channel or over a partition has no room for a
-# buffer on the way, and one such net of 215 um stayed 0.4 ps over the limit
-# with a BUFx10 at its head. The nets that miss are moved up to M5 to M7,
-# whose wires have less resistance, and routed again.
 proc repair_slew_misses {label} {
   set misses [slew_miss_nets]
   if {[llength $misses] > 0} {
     begin_trial
     set block [ord::get_db_block]
-    set names {}
-    foreach net $misses {
-      lappend names [string map {[ \\[ ] \\]} [$net getName]]
-    }
-    set_net_routing -layers M5-M7 [get_nets $names]
     set held {}
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net isDoNotTouch] || $net in $misses} {
@@ -78,11 +123,6 @@ proc repair_slew_misses {label} {
       lappend held $net
     }
     global_route -start_incremental
-    foreach net $misses {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
     repair_design -slew_margin 15 -cap_margin 15
     foreach net $held {
       $net setDoNotTouch 0
@@ -287,6 +327,10 @@ routed_figures "timing repair"
 # Timing repair can leave a net just over the slew limit, so the slew repair
 # runs once more.
 repair_slew_misses "second slew repair"
+set left [llength [rcx_slow_nets "routed repair"]]
+if {$left > 0} {
+  utl::warn FLW 83 "$left nets come within 5% of the slew limit in the OpenRCX extraction"
+}
 if {[routed_figures "routed repair"] > 0} {
   utl::error FLW 73 "the routed repair left route markers"
 }
