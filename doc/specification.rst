@@ -657,8 +657,9 @@ whenever it held 1. Shift is a partitions-on mode.
 The layout does not yet meet the first sentence. Synthesis merges the AND gates
 into the response multiplexers and the repairs buffer the partition outputs,
 so most outputs reach an always-on buffer or a merged gate first. The clamp
-check of our own fails on the final layout, and keeping the gates as cells at
-the pins has not yet closed timing (run *suni_ibc clamp trials*).
+check of our own fails on the final layout. Keeping the gates as cells at the
+pins has not yet passed the sign-off (runs *suni_ibc clamp trials* and
+*suni_ibc clamp bands*).
 
 Each partition's clock passes its own clock gate, enabled by POWER.clock_enable,
 so the clock can run through a restart. The partition's ``rst_n`` comes from a

@@ -308,3 +308,48 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - 1,433 tracks at the first global route
      - 0 router markers
      - latest port register 37.3 ps late in the flow's timing
+   * - suni_ibc clamp bands (bands kept to the end)
+     - 2bf2b38
+     - sign-off, stopped after placement failed
+     - +21.4 (router's timing)
+     - not read
+     - +20.8 (router's timing)
+     - not read
+     - 0 router markers
+     - 27,163 synthesized cells; every output's clamp within 6.3 um; 103 clamps outside their regions
+   * - suni_ibc clamp bands (bands taken out after placement)
+     - b0315b9
+     - sign-off, stopped after electrical failed
+     - passes (sign-off)
+     - 0
+     - passes (sign-off)
+     - not read
+     - 0 router markers; DRC not run, LVS passes
+     - 57,055 cells; clamps within 6.1 um; 36 pins over the slew limit on nets along the channel
+   * - suni_ibc clamp bands, 52 nets moved to M6 and M7 after an OpenRCX extraction
+     - after b0315b9
+     - detailed route and routed repair
+     - +6.1 (router's timing)
+     - not read
+     - +21.7 (router's timing)
+     - not read
+     - 0 router markers
+     - 22 slew misses in the router's timing, 45 nets over 304 ps in OpenRCX
+   * - suni_ibc clamp bands, 342 north-south nets held to M6 and M7 before global routing
+     - after b0315b9
+     - detailed route, stopped
+     - -8.4 (router's timing, before the timing repair)
+     - not read
+     - -6.6 (router's timing)
+     - not read
+     - 0 router markers
+     - 171 slew misses in the router's timing, 192 nets over 304 ps in OpenRCX
+   * - suni_ibc clamp bands, units held to their bands (three variants)
+     - after b0315b9
+     - placement
+     - -222.5, -663.9 and -2,016.4
+     - not read
+     - not read
+     - not run
+     - not run
+     - the units left free moved to the south band each time

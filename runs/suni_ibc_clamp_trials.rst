@@ -69,3 +69,7 @@ setup slack in the layout that these trials started from (+6.6 ps at the sign-of
 outbound SRAMs at the band ends). Any larger change of the top's placement uses it up. A
 registered compare in the engine write and read ports would give those paths a cycle of their
 own. That is an architecture change, and it was not tried.
+
+A fourth placement held the clamps to bands at their pins while the cells were spread. It met the
+clamp check and the timing, and failed the sign-off's slew limit on nets along the vertical channel
+(run suni_ibc clamp bands).

@@ -25,7 +25,8 @@ SRAMs only as their LEF pins. Three items stay open in
 
 - the project's own clamp check: the partition outputs reach buffers and merged response gates
   before any clamp, so always-on cells have floating inputs while VDD_IBC is off (three
-  placements of kept clamps missed timing, run suni_ibc clamp trials);
+  placements of kept clamps missed timing, run suni_ibc clamp trials, and a fourth met timing and
+  failed the sign-off's slew limit on nets along the vertical channel, run suni_ibc clamp bands);
 - one listed miss of the netlist simulations, after a disable that leaves partial groups;
 - the specification's locked cell limits, which misstate the requirements' estimates.
 
@@ -53,7 +54,7 @@ write lanes). A later RTL change needs a reason from a report, a review or a fai
 | cells | about 22,000 a partition, 16,000 top, 104,000 placed | partition 7,391 synthesized, 10,622 placed; top 25,653 synthesized, 53,395 placed; 95,883 placed in all | ibc_window resized outline; suni_ibc port skew repair |
 | SRAM macros | 50 | 48 `fakeram_256x64` in the partitions, 2 `fakeram_256x128` at the top | |
 | scan | full scan, chains of about 1,200 flops | partition 4 chains of 801 to 803; top 9 `clk` chains of 1,128 to 1,130 and one `hclk` chain of 101 | netlist simulations |
-| isolation clamps | one AND gate at every partition output pin | missed: 1,552 of the 1,564 outputs reach a buffer, a merged gate or several pins first | own clamp check, suni_ibc port skew repair |
+| isolation clamps | one AND gate at every partition output pin | missed: 1,552 of the 1,564 outputs reach a buffer, a merged gate or several pins first; kept clamps at the pins broke the slew limit on 36 pins | own clamp check, suni_ibc port skew repair; suni_ibc clamp bands |
 | power-down simulation | no unknown at the outputs or in always-on flops | passes for each partition alone and all four; one listed miss after a disable | netlist simulations |
 | coverage | 90% of lines and branches | top 99.8% and 99.8%; partition 100% and 100% | CI |
 
