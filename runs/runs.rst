@@ -353,3 +353,12 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - not run
      - not run
      - the units left free moved to the south band each time
+   * - suni_ibc port skew repair, built again with the OpenRCX check
+     - 4fa18b1
+     - whole sign-off
+     - +19.5
+     - 0
+     - +20.0
+     - 1,433 tracks at the first global route
+     - 0 router markers; deck clean in 350 of 1,748 windows
+     - routed DEF the same as before; 3 nets between 304 and 320 ps in OpenRCX

@@ -114,5 +114,13 @@ The routed repair now ends with an OpenRCX extraction of the routed DEF
 (``flow/scripts/rcx_extract.tcl``) and warns of every net within 5% of the slew limit there, so that
 such a layout shows before the sign-off. It changes nothing in the layout. The final layout was
 built again with it from the floorplan, and its routed DEF is the same byte for byte as the one
-built from commit 2aadc95. On it the warning names 3 nets between 304 and 320 ps, which the
-sign-off passes.
+built from commit 2aadc95. On it the warning names 3 nets between 304 and 320 ps. The whole
+sign-off ran on it again, DRC included, with 13 threads in 37 minutes::
+
+    PASS  electrical   19 of 19 items passed, 316 s
+    PASS  drc          3 of 3 items passed, 2234 s
+    SIGNOFF PASS suni_ibc: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are those of run suni_ibc port skew repair (setup +19.5 ps, hold +20.0 ps, port skew
+49.3 ps, 278.1 mW), and flat timing, the netlist simulations, the drop at 1.25 times power and
+the hand-off give the same results as there.

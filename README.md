@@ -18,7 +18,8 @@ both final layouts and of the top's power grid, drawn from the final DEFs.
 
 Both levels pass their whole sign-off (SIGNOFF PASS). The partition `ibc_window` passes in run
 ibc_window resized outline, and again on the partition rebuilt from the same files. The top
-`suni_ibc` passes in run suni_ibc port skew repair, DRC included. The DRC deck draws 350 of the
+`suni_ibc` passes in run suni_ibc port skew repair, DRC included, and again on the same layout
+built with the routed repair's new slew warning (run suni_ibc clamp bands). The DRC deck draws 350 of the
 top's 1,748 windows, leaves out 16 rules that the stock cells break too, and sees the outbound
 SRAMs only as their LEF pins. Three items stay open in
 `signoff/pending`, and `make signoff` fails on the first of them:
