@@ -4,9 +4,10 @@
 # That bump belongs to the monitor. Over the bands, bumps carry VDD and VSS in
 # a checkerboard in which the monitor's bump falls on a VSS site. Over each
 # partition, the bumps of its middle column carry VSS and the others VDD_IBC:
-# four of its six, where the checkerboard gave three. The VDD_IBC drop at the
-# top stayed over its 2.1% either way (2.19% and 2.33%), so it does not come
-# from the bumps. VSS keeps 27 bumps. Sets floorplan(bumps) to a list of
+# four of its six, where the checkerboard gave three. With M7 straps every
+# 10.8 um over the partitions the VDD_IBC drop at the top stayed over its 2.1%
+# either way (2.19% and 2.33%), so it did not come from the bumps; the denser
+# straps of top_pdn.tcl brought it under. VSS keeps 27 bumps. Sets floorplan(bumps) to a list of
 # {name x y net partition} and writes it to the results folder.
 
 global floorplan

@@ -49,9 +49,15 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # Partitions
+# Over a partition the M7 straps stand four times as dense as over the bands (a VDD_IBC and a
+# VSS strap every 2.7 um), because a partition's whole current enters through the vias where
+# they cross its M6 pins. At a pitch of 10.8 um the top's VDD_IBC drop was 2.33% against its
+# 2.1%; at the floorplan 5.4 um gave 1.85% and 2.7 um 1.65%, and the routed top at 2.7 um drops
+# 1.55% (run suni_ibc partition straps). The top's signals use about 5% of the M7 tracks over
+# the partitions (6.7 of 136 mm of M7 wire), and the straps take 40% of them.
 define_pdn_grid -name partition -macro -cells $floorplan(partition_master) -grid_over_boundary \
   -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 \
+add_pdn_stripe -grid partition -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 2.0 \
   -nets {VDD_IBC VSS}
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.34 0.08}
 
