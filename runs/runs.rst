@@ -425,3 +425,21 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - 556 gcell edges at the first global route
      - M4.S.2: 18 markers at the partitions' SRAM pins (tool item)
      - partition SIGNOFF PASS; top FAIL on the VDD_IBC drop (2.33%), DRC open; own checks pass but the drop at 1.25x (3.12%)
+   * - suni_ibc DRC with version 1.6d
+     - acafae4 (layout of 5947bf4)
+     - the top's DRC check alone
+     - not run
+     - not run
+     - not run
+     - not run
+     - M4.S.2: the same 18 markers (tool item)
+     - the tool row, tried again on the clean build's layout, stands
+   * - suni_ibc partition straps
+     - 0fcc450
+     - whole sign-off of the top
+     - +13.9
+     - 0
+     - +10.7
+     - 1,744 gcell edges at the first global route (1,665 in the west band)
+     - M4.S.2: 8 markers at the partitions' SRAM pins (tool item)
+     - VDD_IBC 1.55%, VSS 0.65%; all checks pass but record (cell area, wire length) and the DRC tool row; 56,484 placed cells
