@@ -854,12 +854,15 @@ SRAM power is counted as 2 mW for each ``fakeram_256x64`` and 3.5 mW for each
 of it in the macros) and 25 mW in the top. The sign-off's workload gives 61.9 mW
 a partition and 279.2 mW for the whole block, four partitions included (run
 *make signoff from a clean build*). The top's drop with the bumps as sources is
-0.53% on VDD, 2.33% on VDD_IBC and 1.34% on VSS, and the partition's 0.17%.
-VDD_IBC misses the top's 2.1%, and the sum of both levels at 1.25 times the
-power, 3.12%, misses the 3%. The worst point lies in partition 0's logic, 14 um
-from a VDD_IBC bump. The earlier 2:1 outline dropped 1.54% on VDD_IBC (run
-*suni_ibc port skew repair*). These rest on abstract SRAM models and are
-estimates.
+0.53% on VDD, 1.55% on VDD_IBC and 0.65% on VSS, and the partition's 0.17%
+(run *suni_ibc partition straps*). The sum of both levels at 1.25 times the
+power is 0.66% on VDD, 2.15% on VDD_IBC and 1.02% on VSS, within the 3%. With
+M7 straps every 10.8 um over the partitions VDD_IBC had dropped 2.33% (run
+*make signoff from a clean build*): the analysis takes each partition's
+current at the centres of its M6 pin shapes, and from there it ran along the
+pins to vias up to 5 um away. The straps every 2.7 um over the partitions
+(section `Layers and power grid`_) brought it under. These rest on abstract
+SRAM models and are estimates.
 
 
 Cells and area
@@ -1179,7 +1182,11 @@ Partitions route M1 to M6 and the top M1 to M7, so over a partition the top has
 only M7, which is vertical. M8 and M9 carry power only. The partition grid is
 M1 and M2 rails with M5 and M6 straps, and its M5 straps cross the SRAMs' M4
 power pins. The M6 straps are the partition's supply pins. M7 straps bring
-VDD_IBC and VSS down to them and VDD to the bands. M9 and M8 form a mesh under
+VDD_IBC and VSS down to them, 0.544 um wide with a VDD_IBC and a VSS strap
+every 2.7 um, and VDD and VSS to the bands every 10.8 um. Every milliampere of
+a partition enters through the vias where the M7 straps cross its M6 pins, and
+the top's signals use about 5% of the M7 tracks over the partitions, so the
+straps there take 40% of the tracks (run *suni_ibc partition straps*). M9 and M8 form a mesh under
 the bumps, VDD_IBC over the whole partition region (channels included) and VDD
 beyond it, with VSS throughout.
 
