@@ -271,6 +271,7 @@ module suni_ibc_tb;
   logic stall_address;
   logic stall_data;
   int   stall_percent;
+  int   address_stall_percent;
   logic error_response;
   logic partial_allowed;
   int   bursts_done;
@@ -278,6 +279,8 @@ module suni_ibc_tb;
   int   beats_done;
   int   error_responses;
   int   partial_beats;
+  int   bursts_ahead;
+  int   bursts_ahead_moved;
 
   suni_ibc_tb_axi u_axi (
     .clk             (clk),
@@ -300,13 +303,16 @@ module suni_ibc_tb;
     .stall_address   (stall_address),
     .stall_data      (stall_data),
     .stall_percent   (stall_percent),
+    .address_stall_percent (address_stall_percent),
     .error_response  (error_response),
     .partial_allowed (partial_allowed),
     .bursts_done     (bursts_done),
     .bursts_open     (bursts_open),
     .beats_done      (beats_done),
     .error_responses (error_responses),
-    .partial_beats   (partial_beats)
+    .partial_beats   (partial_beats),
+    .bursts_ahead    (bursts_ahead),
+    .bursts_ahead_moved (bursts_ahead_moved)
   );
 
   // Frame model shared by the engines
@@ -2283,6 +2289,8 @@ module suni_ibc_tb;
   // AXI stalls, random back-pressure, an error response, then recovery at the full rate
   task automatic test_backpressure();
     longint release_cycle;
+    int ahead_before;
+    int moved_before;
     logic [31:0] status;
     watchdog_limit = now + 300000;
     knobs_full_rate();
@@ -2302,6 +2310,22 @@ module suni_ibc_tb;
     stall_data = 1;
     wait_clk(1500);
     stall_data = 0;
+
+    // Addresses alone stalled at random while W runs: the data of a burst goes out while its address waits
+    // behind two others, and the next burst, often of another engine and CTU column, is chosen meanwhile, so
+    // every address must still be that of its own data (interface, AXI4 write master)
+    wait_clk(500);
+    ahead_before = bursts_ahead;
+    moved_before = bursts_ahead_moved;
+    address_stall_percent = 80;
+    wait_clk(2000);
+    address_stall_percent = 0;
+    wait_clk(100);
+    $display("INFO address stalls alone: %0d bursts ended three ahead of their addresses, %0d of them followed by a burst in another CTU column",
+             bursts_ahead - ahead_before, bursts_ahead_moved - moved_before);
+    if (bursts_ahead_moved - moved_before == 0) begin
+      fail("address stalls alone: no burst ended three ahead of its address with the next burst in another CTU column");
+    end
     stall_percent = 50;
     wait_clk(3000);
     error_response = 1;
@@ -3130,6 +3154,7 @@ module suni_ibc_tb;
     stall_address = 0;
     stall_data = 0;
     stall_percent = 0;
+    address_stall_percent = 0;
     error_response = 0;
     partial_allowed = 0;
     watchdog_limit = 3000000;

@@ -25,6 +25,7 @@ module suni_ibc_tb_axi
   input  logic         stall_address,
   input  logic         stall_data,
   input  int           stall_percent,
+  input  int           address_stall_percent,
   input  logic         error_response,
   input  logic         partial_allowed,
 
@@ -32,7 +33,9 @@ module suni_ibc_tb_axi
   output int           bursts_open,
   output int           beats_done,
   output int           error_responses,
-  output int           partial_beats
+  output int           partial_beats,
+  output int           bursts_ahead,
+  output int           bursts_ahead_moved
 );
 
   typedef struct {
@@ -52,6 +55,15 @@ module suni_ibc_tb_axi
   int     response_delay [$];
   logic   response_error [$];
   int     response_wait;
+
+  // Data running ahead of the addresses: bursts whose last beat was taken before their address (beats
+  // with wlast waiting in data_queue), bursts counted in the order of their data and of their addresses,
+  // the numbers of the bursts that ended three ahead, and the CTU column of the last address taken
+  int     data_bursts_waiting;
+  int     data_bursts_taken;
+  int     addresses_taken;
+  int     ahead_numbers [$];
+  int     previous_column;
   bit     payload_reported;
 
   // With +zero_unreceived, lanes of a sent beat that hold no received block must carry zeros
@@ -106,6 +118,16 @@ module suni_ibc_tb_axi
       fail($sformatf("%s burst at %h has awlen %0d, expected %0d", (ctu_offset < 4096) ? "luma" : "chroma", address,
                      length, expected));
     end
+  endfunction
+
+  // CTU column of a burst address, -1 outside the frame store
+  function automatic int ctu_column(longint address);
+    longint offset;
+    offset = address - frame_base;
+    if (address < frame_base || offset >= longint'(ctu_rows) * ctu_columns * CTU_BYTES) begin
+      return -1;
+    end
+    return int'(offset / CTU_BYTES) % ctu_columns;
   endfunction
 
   // One block of a beat: strobes whole or empty, data as written, copied once
@@ -213,6 +235,11 @@ module suni_ibc_tb_axi
       response_delay.delete();
       response_error.delete();
       response_wait = 0;
+      data_bursts_waiting = 0;
+      data_bursts_taken = 0;
+      addresses_taken = 0;
+      ahead_numbers.delete();
+      previous_column = -1;
       axi_awready <= 0;
       axi_wready <= 0;
       axi_bvalid <= 0;
@@ -227,6 +254,19 @@ module suni_ibc_tb_axi
         burst.beat = 0;
         check_address(burst.address, burst.length);
         address_queue.push_back(burst);
+
+        // A burst that ended three ahead, whose address came before one in another CTU column
+        while (ahead_numbers.size() > 0 && ahead_numbers[0] < addresses_taken - 1) begin
+          void'(ahead_numbers.pop_front());
+        end
+        if (ahead_numbers.size() > 0 && ahead_numbers[0] == addresses_taken - 1) begin
+          if (ctu_column(burst.address) != previous_column) begin
+            bursts_ahead_moved <= bursts_ahead_moved + 1;
+          end
+          void'(ahead_numbers.pop_front());
+        end
+        previous_column = ctu_column(burst.address);
+        addresses_taken++;
       end
 
       // Data channel
@@ -236,6 +276,9 @@ module suni_ibc_tb_axi
         beat.strobe = axi_wstrb;
         beat.last = axi_wlast;
         data_queue.push_back(beat);
+        if (axi_wlast) begin
+          data_bursts_waiting++;
+        end
         if (axi_wstrb != 32'hFFFF_FFFF) begin
           partial_beats <= partial_beats + 1;
         end
@@ -252,7 +295,20 @@ module suni_ibc_tb_axi
         end else begin
           address_queue[0].beat++;
         end
+        if (data_queue[0].last) begin
+          data_bursts_waiting--;
+        end
         void'(data_queue.pop_front());
+      end
+
+      // A burst whose data ended while the addresses of two bursts before it and its own were all still
+      // waiting: the master chose it and sent its data while the address side held three bursts
+      if (axi_wvalid === 1'b1 && axi_wready && axi_wlast) begin
+        if (data_bursts_waiting >= 3) begin
+          bursts_ahead <= bursts_ahead + 1;
+          ahead_numbers.push_back(data_bursts_taken);
+        end
+        data_bursts_taken++;
       end
       bursts_open <= address_queue.size() + response_delay.size() + (axi_bvalid ? 1 : 0);
 
@@ -276,7 +332,8 @@ module suni_ibc_tb_axi
       end
 
       // Ready pattern
-      axi_awready <= !stall_address && !(stall_percent > 0 && chance(stall_percent));
+      axi_awready <= !stall_address && !(stall_percent > 0 && chance(stall_percent))
+                     && !(address_stall_percent > 0 && chance(address_stall_percent));
       axi_wready <= !stall_data && !(stall_percent > 0 && chance(stall_percent));
     end
   end
@@ -286,6 +343,12 @@ module suni_ibc_tb_axi
     beats_done = 0;
     error_responses = 0;
     partial_beats = 0;
+    bursts_ahead = 0;
+    bursts_ahead_moved = 0;
+    data_bursts_waiting = 0;
+    data_bursts_taken = 0;
+    addresses_taken = 0;
+    previous_column = -1;
     bursts_open = 0;
     response_wait = 0;
     payload_reported = 0;
