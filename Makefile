@@ -24,6 +24,7 @@ help:
 	@echo "make signoff   every level from its floorplan to GDS, the whole sign-off of each,"
 	@echo "               then the project's own checks (outside CI); SIGNOFF_ARGS=--record writes"
 	@echo "               the sign-off figures to runs/signoff.csv"
+	@echo "make pictures  the layout pictures in doc/images, from the final layouts (outside CI)"
 	@echo "make handoff   the views, constraints and records of both levels in build/handoff, each read"
 	@echo "               back, with a manifest (builds a missing final layout first; outside CI)"
 
@@ -45,6 +46,23 @@ own-check-tests:
 .PHONY: handoff
 handoff:
 	$(MAKE) --no-print-directory -f flow/handoff.mk handoff NUM_CORES=$(JOBS)
+
+# Layout pictures of the final layouts for doc/images, drawn by OpenROAD's viewer
+# (flow/scripts/layout_picture.tcl): the top small for the README and larger with its routes,
+# its power grid, and the partition.
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(CURDIR)/flow/scripts/layout_picture.tcl
+PICTURE_PARTITION_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+PICTURE_TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(BUILD)/flow/ibc_window/views/ibc_window.lef
+.PHONY: pictures
+pictures:
+	PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_RESOLUTION=0.8 PICTURE_FILE=$(CURDIR)/doc/images/suni_ibc_small.png \
+	  EXTRA_LEFS="$(PICTURE_TOP_LEFS)" $(PICTURE)
+	PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_RESOLUTION=0.48 PICTURE_FILE=$(CURDIR)/doc/images/suni_ibc_final.png SHOW_ROUTES=1 \
+	  EXTRA_LEFS="$(PICTURE_TOP_LEFS)" $(PICTURE)
+	PICTURE_DEF=$(TOP_RESULTS)/6_final.def PICTURE_RESOLUTION=0.32 PICTURE_FILE=$(BUILD)/suni_ibc_unused.png \
+	  GRID_FILE=$(CURDIR)/doc/images/suni_ibc_grid.png EXTRA_LEFS="$(PICTURE_TOP_LEFS)" $(PICTURE)
+	PICTURE_DEF=$(BUILD)/flow/ibc_window/results/asap7/ibc_window/base/6_final.def PICTURE_RESOLUTION=0.24 \
+	  PICTURE_FILE=$(CURDIR)/doc/images/ibc_window_final.png EXTRA_LEFS="$(PICTURE_PARTITION_LEFS)" $(PICTURE)
 
 # Python reference model
 model-test:
