@@ -443,3 +443,12 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - 1,744 gcell edges at the first global route (1,665 in the west band)
      - M4.S.2: 8 markers at the partitions' SRAM pins (tool item)
      - VDD_IBC 1.55%, VSS 0.65%; all checks pass but record (cell area, wire length) and the DRC tool row; 56,484 placed cells
+   * - release 1.0
+     - bc8c41f
+     - make signoff, both sign-offs with --release, make handoff, from a clean checkout
+     - +13.9 (top), +160.2 (partition); flat +20.1
+     - 0
+     - +10.7 (top), +12.5 (partition); flat +11.1
+     - 1,744 gcell edges at the first global route
+     - M4.S.2: 8 markers at the partitions' SRAM pins (tool item)
+     - partition SIGNOFF PASS (also with --release); top SIGNOFF OPEN on the DRC tool item alone (FAIL with --release); own checks and hand-off pass; VDD_IBC 1.55%
