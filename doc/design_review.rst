@@ -158,11 +158,13 @@ Bench runs are runs of the top's testbench, named by their plusarg
        split is 0.3% in the partition and 2.1% in the top at the workload's
        power. The 420.4 x 350.4 um die puts four VDD_IBC bumps over each
        partition, where the checkerboard gave three and the top's VDD_IBC
-       drop came to 2.19%.
+       drop came to 2.19%. With four it was 2.33%, and M7 straps every 2.7 um
+       over the partitions, in place of 10.8 um, brought it to 1.55%.
      - static drop at both levels, the top's fed at the bumps (runs *suni_ibc
-       first sign-off*, *suni_ibc final sign-off* and *make signoff from a clean build*),
-       and the drop at 1.25
-       times the power summed over both levels (``scripts/check_ir_margin.py``)
+       first sign-off*, *suni_ibc final sign-off*, *make signoff from a clean
+       build*, *suni_ibc partition straps* and *release 1.0*), and the drop at
+       1.25 times the power summed over both levels
+       (``scripts/check_ir_margin.py``)
    * - S1
      - With slot = CTU column mod 4, writes stalled at every row change for
        common widths. At W = 30, engine 0's first CTU of row 4 evicted row 0's

@@ -8,7 +8,7 @@ the switchable rail VDD_IBC, and the top logic around them on the always-on rail
 VDD. The chip sees four engine ports, an AXI4 write master, an AHB-Lite register
 port, clock, reset and scan pins, and bumps on three supply nets. These notes
 are for placing the block in the chip and closing its timing and power there.
-They describe the layout as built in run *make signoff from a clean build*. The ports and
+They describe the layout as built in run *release 1.0*. The ports and
 registers are in *suni-ibc interface*, and the design behind them in *suni-ibc
 specification*.
 
@@ -25,7 +25,7 @@ inside four bands of top logic, with 10 um channels between them that hold no
 cells. The north band holds the two outbound SRAMs at its ends and the AXI and
 AHB logic between them.
 
-.. list-table:: Outline (run *make signoff from a clean build*)
+.. list-table:: Outline (run *release 1.0*)
    :header-rows: 1
 
    * - item
@@ -91,7 +91,7 @@ starts at an anchor and runs away from it, lowest bit first. The full list, with
 the position and order of every pin, is the pin order file of the hand-off
 (``suni_ibc_pins.csv``), written from the final DEF.
 
-.. list-table:: Pin groups (positions along the edge, run *make signoff from a clean build*)
+.. list-table:: Pin groups (positions along the edge, run *release 1.0*)
    :header-rows: 1
    :widths: 10 22 18 50
 
@@ -208,7 +208,7 @@ checkerboard. The assignment is
 committed as the bump list that the floorplan step generates and the hand-off
 carries as ``suni_ibc_bumps.csv``.
 
-.. list-table:: Bumps by rail (run *make signoff from a clean build*)
+.. list-table:: Bumps by rail (run *release 1.0*)
    :header-rows: 1
 
    * - net
@@ -400,7 +400,7 @@ window holds nothing valid until the frame start at the end of power-up. A core
 reset with the rail up lands at power-up step 3, because POWER resets to 0b111.
 
 The power-down and power-up simulation of the hand-off ran on the final netlists
-of run *make signoff from a clean build* with each partition alone and all four switched
+of run *release 1.0* with each partition alone and all four switched
 off. With all four off it reads POWER PASS, with no unknown at the block's
 outputs and no always-on flop turned unknown.
 
@@ -436,27 +436,28 @@ leaves nothing for the package or for anything else above the bumps.
      - 2.625%
      - 2.1%
      - VDD
-     - 0.53% (run *make signoff from a clean build*)
+     - 0.53% (run *release 1.0*)
    * -
      -
      -
      - VDD_IBC
-     - 2.33%, over the limit (run *make signoff from a clean build*)
+     - 1.55% (run *release 1.0*)
    * -
      -
      -
      - VSS
-     - 1.34% (run *make signoff from a clean build*)
+     - 0.65% (run *release 1.0*)
    * - sum
      - 3.0%
      - 2.4%
      -
      -
 
-The top's VDD_IBC drop misses its share, and the sum of both levels at 1.25
-times the power is 3.12% against 3%. The worst point lies in partition 0's
-logic, 14 um from a VDD_IBC bump (*suni-ibc specification*, section IR drop
-budget). The chip's own grid above M9 adds to these figures.
+Each level keeps within its share. The sum of both levels at 1.25 times the
+power is 0.66% on VDD, 2.15% on VDD_IBC and 1.02% on VSS, against 3%. The
+VDD_IBC figure is read at partition 0's supply terminal, where the analysis
+takes the partition's current in from the M6 pins (*suni-ibc specification*,
+section IR drop budget). The chip's own grid above M9 adds to these figures.
 
 .. list-table:: Workload power
    :header-rows: 1
@@ -468,8 +469,8 @@ budget). The chip's own grid above M9 adds to these figures.
      - 61.9 mW
      - *ibc_window three columns*
    * - whole block, four partitions included
-     - 279.2 mW
-     - *make signoff from a clean build*
+     - 278.8 mW
+     - *release 1.0*
 
 
 Clocks and timing
@@ -488,29 +489,29 @@ The top's tree balances each partition's clock pin by the insertion delay of the
 partition's timing view. Inside the partition the registers are clocked 182 to
 201 ps after its pin (run *ibc_window three columns*).
 
-.. list-table:: Top clock tree (run *make signoff from a clean build*)
+.. list-table:: Top clock tree (run *release 1.0*)
    :header-rows: 1
 
    * - figure
      - value
      - limit
    * - ``clk`` latency, mean register arrival, SS
-     - 500 ps
+     - 516 ps
      -
    * - ``clk`` latency, TT
-     - 381 ps
+     - 396 ps
      -
    * - ``clk`` latency, FF
-     - 313 ps
+     - 326 ps
      -
    * - clock skew
-     - 50 ps
+     - 58 ps
      -
    * - port skew (port registers from the mean arrival), SS
-     - 24.0 ps
+     - 32.6 ps
      - 50 ps
    * - clock-pin slew
-     - 49.4 ps
+     - 41.9 ps
      - 60 ps at TT
 
 Balancing the chip's tree
@@ -557,21 +558,21 @@ set only in the flow, never in the sign-off or the hand-off constraints.
      - hold, FF
      - run
    * - top, with the partitions by their views
-     - +27.5 ps
-     - +10.4 ps
-     - *make signoff from a clean build*
+     - +13.9 ps
+     - +10.7 ps
+     - *release 1.0*
    * - flat, both levels' netlists and parasitics
-     - +22.1 ps
-     - +10.6 ps
-     - *make signoff from a clean build*
+     - +20.1 ps
+     - +11.1 ps
+     - *release 1.0*
    * - partition
      - +160.2 ps
      - +12.5 ps
      - *ibc_window three columns*
 
-The top's Liberty views agree with flat timing of the block within 12.5 ps of
-setup and 10.2 ps of hold on every other port at every corner (``make handoff``
-in run *make signoff from a clean build*). The tolerance of that comparison is
+The top's Liberty views agree with flat timing of the block within 6.4 ps of
+setup and 6.3 ps of hold on every other port at every corner (``make handoff``
+in run *release 1.0*). The tolerance of that comparison is
 20 ps. It was set after the first reading at the slow corner, on a trial layout
 before the final build, which differed by up to 15.7 ps. ``rst_n`` and
 ``hresetn`` are left out of it, because the timing model drops their bound to
@@ -717,15 +718,15 @@ partitions' included, runs during shift whatever POWER.clock_enable holds.
    * - 16 to 23
      - top
      - ``clk``
-     - 1,140 (run *make signoff from a clean build*)
+     - 1,140 (run *release 1.0*)
    * - 24
      - top
      - ``clk``
-     - 1,136 (run *make signoff from a clean build*)
+     - 1,136 (run *release 1.0*)
    * - 25
      - top, AHB side
      - ``hclk``
-     - 101 (run *make signoff from a clean build*)
+     - 101 (run *release 1.0*)
 
 Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1, which
 is the constrained ``shift`` mode. In the functional modes both are 0.
@@ -780,13 +781,10 @@ figure that involves them is an estimate:
 Open items
 ==========
 
-The pending list of the sign-off holds three items (run *make signoff from a
-clean build*):
+The pending list of the sign-off holds one item (run *release 1.0*), so the
+top reads SIGNOFF OPEN and the block is not signed off:
 
-* the top's VDD_IBC drop, 2.33% against 2.1% at the workload's power;
-* the drop of both levels at 1.25 times the power, 3.12% on VDD_IBC against 3%,
-  which follows from it;
-* a tool item: the sign-off's DRC at the top judges 18 markers of rule M4.S.2
+* a tool item: the sign-off's DRC at the top judges 8 markers of rule M4.S.2
   at the pins of the partitions' SRAMs, which it draws as black boxes at the
   partition's own sign-off (clean there) but not inside the partition's GDS at
   the top. The chip's own DRC, with the real SRAM layout merged, decides these.

@@ -852,10 +852,10 @@ top.
 SRAM power is counted as 2 mW for each ``fakeram_256x64`` and 3.5 mW for each
 ``fakeram_256x128``. At the full rate we estimated about 45 mW a partition (24 mW
 of it in the macros) and 25 mW in the top. The sign-off's workload gives 61.9 mW
-a partition and 279.2 mW for the whole block, four partitions included (run
-*make signoff from a clean build*). The top's drop with the bumps as sources is
+a partition and 278.8 mW for the whole block, four partitions included (run
+*release 1.0*). The top's drop with the bumps as sources is
 0.53% on VDD, 1.55% on VDD_IBC and 0.65% on VSS, and the partition's 0.17%
-(run *suni_ibc partition straps*). The sum of both levels at 1.25 times the
+(runs *suni_ibc partition straps* and *release 1.0*). The sum of both levels at 1.25 times the
 power is 0.66% on VDD, 2.15% on VDD_IBC and 1.02% on VSS, within the 3%. With
 M7 straps every 10.8 um over the partitions VDD_IBC had dropped 2.33% (run
 *make signoff from a clean build*): the analysis takes each partition's
@@ -1006,7 +1006,11 @@ cells, 10,425 of them hold buffers (6,855 after the tree, 1,778 on the global
 routes and 1,792 in the routed repair, which keeps 5 ps of hold in hand and 15
 ps more at the ports only). With four partitions of 10,460 cells the block
 places 91,793 cells against about 104,000 planned (run *make signoff from a
-clean build*). Neither level is padded or cut.
+clean build*). With the denser M7 straps over the partitions (`Layers and
+power grid`_) the placement moved and the setup repair on the global routes
+kept a buffering pass: the top places 56,484 cells, 10,887 of them hold buffers
+and 6,214 buffers of that pass, and the block 98,324 (run *release 1.0*).
+Neither level is padded or cut.
 
 The specification's limits give the planned sizes as 44,000 cells for the
 partition and 32,000 for the top, twice the estimates above, on purpose: the
@@ -1397,7 +1401,7 @@ suni_ibc second route). The write ports' input registers (`Engine write
 port`_) add 860 flops, but the port registers lose their 768 data flops and
 the packers four, so the top gains 88 ``clk`` flops. The nine ``clk`` chains
 now hold 1,140 flops (one 1,136) and the ``hclk`` chain 101, within the limit
-above (run *make signoff from a clean build*).
+above (runs *make signoff from a clean build* and *release 1.0*).
 
 SRAMs, clock gates and synchronizers sit behind wrappers. ASAP7's scan flops
 have no asynchronous reset, so every flop that needs a reset value is reset

@@ -12,52 +12,63 @@ clamps, an AHB-Lite register port and the outbound buffer of two 256x128 SRAMs.
 
 ![Final top layout: the four partitions 2x2, the two outbound SRAMs at the ends of the north band, the monitor keep-out at the south edge](doc/images/suni_ibc_small.png)
 
-The picture shows the routed top of run make signoff from a clean build, drawn by
-`flow/scripts/layout_picture.tcl` from its final DEF. `doc/images/` also holds larger pictures of
+The picture shows the routed top of run release 1.0, drawn by `make pictures`
+(`flow/scripts/layout_picture.tcl`) from its final DEF. `doc/images/` also holds larger pictures of
 both final layouts and of the top's power grid.
 
-The figures below come from one `make signoff SIGNOFF_ARGS=--record` from a clean build folder,
-started at commit 5947bf4 (run make signoff from a clean build, in `runs/`). The partition
-`ibc_window` passes its whole sign-off (SIGNOFF PASS). The top `suni_ibc` does not: every check
-passes except two, so **the block is not signed off**. Both stand in `signoff/pending`:
+## Release 1.0
 
-- the static drop on VDD_IBC at the top, 2.33% against 2.1% at the workload's power (2.19% with
-  three VDD_IBC bumps over each partition, 2.33% with four). The four partitions' supply
-  terminals read 2.03% to 2.33%, so the drop lies in the way down through M7 to the partitions'
-  pins rather than at the bumps; that has not been measured further;
-- a tool item: the sign-off's DRC at the top judges 18 markers of rule M4.S.2 at the pins of the
-  partitions' SRAMs, which it draws as black boxes at the partition's own sign-off (clean there)
-  but not inside the partition's GDS at the top.
+Release 1.0 is commit bc8c41f. Its run from a clean checkout and an empty build folder (run
+release 1.0, in `runs/`) built both levels from their sources, ran `make signoff`, the sign-off of
+each level with `--release`, and `make handoff`. All figures below come from that run.
 
-The project's own checks pass on the final layouts, except the drop at 1.25 times the power,
-which follows from the first item. RTL freeze was declared at commit 43ebb91. The engine ports
-and the packer changed after it, for the reasons in the specification's section Engine write
-port, at commit 8ab35ed.
+- `ibc_window` (the partition): **SIGNOFF PASS**, with and without `--release`.
+- `suni_ibc` (the top): **SIGNOFF OPEN**. Every check passes but one, so **the block is not signed
+  off**. The open item stands in `signoff/pending`: a tool item, in which the sign-off's DRC at the
+  top judges 8 markers of rule M4.S.2 (40 nm between M4 shapes) at the pin edges of the
+  partitions' SRAMs. The command draws a black-box SRAM's LEF pins at the partition's own
+  sign-off, where the same wires pass, but not inside the partition's GDS at the top, so the
+  partition's wire ends there meet no pin shape. It was tried again with the command's version
+  1.6d and gave the same markers (run suni_ibc DRC with version 1.6d). The partition's own DRC
+  stands in; the chip's DRC with the real SRAM layout merged decides these markers.
+- The project's own checks pass: flat timing, the netlist simulations and their faults, the clamp
+  check, the engine-port register check, the drop at 1.25 times the power, and the hand-off
+  with every view read back.
+
+With `--release`, where nothing may stay open, the partition reads SIGNOFF PASS and the top
+SIGNOFF FAIL on that same DRC item. The run took 1 hour 55 minutes on the machine's 15 cores;
+the figures, the verdicts and the hand-off's manifest are in the run's record.
+
+RTL freeze was declared at commit 43ebb91. The engine ports and the packer changed after it, for
+the reasons in the specification's section Engine write port, at commit 8ab35ed. The top's grid
+changed at commit 0fcc450 (M7 straps every 2.7 um over the partitions), which brought the VDD_IBC
+drop from 2.33% to 1.55% (run suni_ibc partition straps).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz | partition +160.2 ps; top +27.5 ps; flat +22.1 ps | make signoff from a clean build |
-| hold at FF | met | partition +12.5 ps; top +10.4 ps; flat +10.6 ps | as above |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz | partition +160.2 ps; top +13.9 ps; flat +20.1 ps | release 1.0 |
+| hold at FF | met | partition +12.5 ps; top +10.7 ps; flat +11.1 ps | as above |
 | AHB-Lite clock, scan shift | 400 MHz asynchronous; 100 MHz | every mode constrained; shift passes at both levels | as above |
 | uncertainty | 30 ps setup, 8 ps hold | in the constraints; sign-off `sdc` passes at both levels | as above |
-| port budgets | engines 400 ps, AXI 500 ps, AHB 1.1 ns | in the constraints; port skew 24.0 ps of 50 at the top | as above |
+| port budgets | engines 400 ps, AXI 500 ps, AHB 1.1 ns | in the constraints; port skew 32.6 ps of 50 at the top | as above |
 | modes | func, func_off, shift | both levels pass timing, slew and the clock checks in every mode | as above |
-| SLVT share | at most 25% of cells | partition 0.0%; top 7.2% | own script on the final netlists |
+| SLVT share | at most 25% of cells | partition 0.0%; top 13.0% | own script on the final netlists |
 | partition utilization | 53% | 52.96% | as above |
 | top outline | 1.2:1, channels at most 12 um | 420.4 x 350.4 um (1.2:1), channels 10 um, keep-out clear below M8 | own script on the final DEF |
-| die areas | at most 19,760 and 169,200 um2 | partition 19,731 um2; top 147,308 um2 | make signoff from a clean build |
-| static drop at 1.25x the full-rate power | 3% a rail (0.3% partition and 2.1% top at 1x) | partition 0.17%; top VDD 0.53%, VDD_IBC 2.33% (missed), VSS 1.34%; both levels at 1.25x: VDD 0.67%, VDD_IBC 3.12% (missed), VSS 1.89% | as above |
+| die areas | at most 19,760 and 169,200 um2 | partition 19,731 um2; top 147,308 um2 | release 1.0 |
+| static drop at 1.25x the full-rate power | 3% a rail (0.3% partition and 2.1% top at 1x) | partition 0.17%; top VDD 0.53%, VDD_IBC 1.55%, VSS 0.65%; both levels at 1.25x: VDD 0.66%, VDD_IBC 2.15%, VSS 1.02% | as above |
 | read interval | at most 3.0 cycles | 3.000 | bench, workload run |
 | write interval | at most 6.0 cycles | 6.000 | bench, workload run |
 | read latency | at most 10 cycles | 10 | bench, every run |
-| cells | about 22,000 a partition, 16,000 top, 104,000 placed | partition 7,391 synthesized, 10,460 placed; top 27,863 synthesized, 49,953 placed; 91,793 placed in all | make signoff from a clean build |
+| cells | about 22,000 a partition, 16,000 top, 104,000 placed | partition 7,391 synthesized, 10,460 placed; top 27,863 synthesized, 56,484 placed; 98,324 placed in all | release 1.0 |
 | SRAM macros | 50 | 48 `fakeram_256x64` in the partitions, 2 `fakeram_256x128` at the top | |
 | scan | full scan, chains of about 1,200 flops | partition 4 chains of 801 to 803; top 8 `clk` chains of 1,140, one of 1,136 and one `hclk` chain of 101 | netlist simulations |
 | isolation clamps | one AND gate at every partition output pin | 1,564 clamps, each at most 3.443 um from its pin, nothing else on the pin's net | own clamp check on the final DEF |
 | power-down simulation | no unknown at the outputs or in always-on flops | passes for each partition alone, all four, and after a disable that leaves partial groups | netlist simulations |
-| coverage | 90% of lines and branches | top 99.8% and 99.8%; partition 100% and 100% | make signoff from a clean build |
+| coverage | 90% of lines and branches | top 99.8% and 99.8%; partition 100% and 100% | release 1.0 |
+| mutants | at least 85% of all, 70% of control mutants | top 100% and 100%; partition 96.7% and 100% | release 1.0 |
 
 The run names refer to the records in `runs/`. Figures that involve the SRAMs rest on the kit's
 abstract, typical-only SRAM views and are estimates.
@@ -66,9 +77,10 @@ The cell counts miss the plan in both directions. The partition is about a third
 size even at the largest accepted write buffer depth (10), because its read path is narrow and
 clock gating replaced the hold multiplexers. The top is larger than its plan, because the
 outbound buffer keeps four 256-bit beat registers an engine, and because the tree, the ports and
-the repairs add about 22,000 cells to its 27,863 synthesized ones, 10,425 of them hold buffers
-(run suni_ibc clamp rows). Neither is padded or cut. The specification's limits give the planned
-sizes as 44,000 and 32,000 cells, twice the estimates, as a ceiling for the size check.
+the repairs add about 28,600 cells to its 27,863 synthesized ones: 10,887 hold buffers and 6,214
+buffers of the setup repair on the global routes among them (run suni_ibc partition straps, which
+the release repeats). Neither is padded or cut. The specification's limits give the planned sizes
+as 44,000 and 32,000 cells, twice the estimates, as a ceiling for the size check.
 
 ## What is closed and what is open
 
@@ -79,7 +91,8 @@ Closed:
 - full RTL of both levels, with the registered engine ports and the packer's zero lanes reviewed
   (findings A1 to A8) and covered by the bench;
 - the self-checking bench (twelve runs, including a 3840x2160 frame and the widest picture), a
-  partition bench, coverage and mutants in CI, and the bench report (`tb/README.rst`);
+  partition bench, coverage and mutants in CI, and the bench report (`tb/README.rst`), with every
+  surviving mutant settled by a test or an equivalence proof;
 - both levels to GDS with views, the UPF, the bump assignment (`flow/suni_ibc/bumps.csv`) and
   the pin orders (`doc/pins/`), and `make handoff`, which collects and reads back every view;
 - the integration notes (`doc/integration.rst`);
@@ -89,8 +102,8 @@ Closed:
   inputs. The constraints set no slew limit on clock paths, so no clock-pin slew check of our own
   is owed; the sign-off's own clock slew check passes at both levels.
 
-Open (each in `signoff/pending`): the VDD_IBC drop at the top and, through it, the drop at 1.25
-times the power; and the tool item on the top's DRC at the partitions' SRAM pins.
+Open (in `signoff/pending`): the tool item on the top's DRC at the partitions' SRAM pins. Until
+the sign-off can judge those pins, the top reads SIGNOFF OPEN and the block is not signed off.
 
 ## Using the repository
 
@@ -115,7 +128,7 @@ project's own checks and the hand-off (`build/handoff/`). It fails while any mis
 `SIGNOFF_ARGS=--record` writes the sign-off's figures to `runs/signoff.csv`. `make handoff` builds
 a final layout only where one is missing, collects GDS, LEF, Liberty at three corners, netlists,
 SPEF and the SDC of every mode for both levels with the UPF, bumps, pin orders and power-down
-simulation, reads each view back and writes a manifest. Other targets: `make model`,
+simulation, reads each view back and writes a manifest. Other targets: `make pictures`, `make model`,
 `make bench-four-state`, `make -f tools/netlist_sim.mk netsim` and
 `make -f tools/flat_timing.mk flat-timing`. The integration notes are in `doc/integration.rst`.
 
