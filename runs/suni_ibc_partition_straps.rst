@@ -125,7 +125,8 @@ What stays
 
 - Each partition's current enters at the centres of its pin shapes in this analysis, so the
   figure depends on how the abstract writes the pins; the partition's own grid spreads it in
-  silicon. The newer OpenROAD of the layout flow, given the same layout and sources, reads 1.18%
-  on the clean build's layout; the sign-off's 2.33% stands as that run's figure.
-- The 6,214 buffers of the setup repair on the global routes are not needed by the routed slack
-  of the clean build; no setting of the repair was changed to keep them out.
+  silicon. The layout tool's own drop analysis, given the same layout and the same sources,
+  reads 1.18% on the clean build's layout; the sign-off's 2.33% stands as that run's figure.
+- The clean build met its routed slack (+27.5 ps) without such a buffering pass. Whether this
+  layout needs the 6,214 buffers was not measured, and no setting of the repair was changed to
+  keep them out.
