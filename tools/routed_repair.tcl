@@ -39,9 +39,9 @@ proc slew_miss_nets {} {
 
 # Constraints again
 # The port delays count from the register nearest the tree's mean arrival,
-# which moves as the repairs change the tree. The ports keep 15 ps of hold in
-# hand (see the constraints), and every other path 5 ps, the gap measured
-# between the flow's extraction and the sign-off's on the routed top.
+# which moves as the repairs change the tree. The inputs keep 15 ps of hold in
+# hand (see the constraints), the outputs none, and every path 5 ps, the gaps
+# measured between the flow's extraction and the sign-off's on the routed top.
 set ::clock_tree_built 1
 set ::port_hold_margin 15
 set ::top_sdc [file normalize [file dirname [info script]]/../constraints/suni_ibc.sdc]
@@ -175,20 +175,24 @@ routed_figures "clock tree evened"
 # The port budgets hold where every register on a port path is clocked within
 # 50 ps of the mean arrival at each corner. Branches that route slower than the
 # tree's estimate leave a few of them later than that. The leaf buffers that
-# clock such registers are taken out, where the net above them is itself driven
-# by a tree buffer, and their registers hang on that net: one buffer stage less
-# makes them about 20 ps earlier. The flow reads these offsets 0.71 to 0.79
-# times the sign-off's (34.9 against 49.3 ps and 44.8 against 56.5 ps on two
-# registers), so any port register more than LIMIT late at the slow corner
-# counts, 36 ps unless LATE_PORT_LIMIT gives another for a trial. Only leaves
-# of a few registers go: a leaf of 19 taken out slowed the net above it so far
-# that port registers ended 91 ps late. The change is routed, and kept only if
-# it routes clean and the port register furthest from the mean comes nearer.
+# clock such registers are sized up to the fastest clock buffer, where the net
+# above them is itself driven by a tree buffer. The flow reads these offsets
+# 0.71 to 0.79 times the sign-off's (34.9 against 49.3 ps and 44.8 against
+# 56.5 ps on two registers), so any port register more than LIMIT late at the
+# slow corner counts, 36 ps unless LATE_PORT_LIMIT gives another for a trial.
+# Only leaves of a few registers count. Up to release 1.0.1 such leaves were
+# taken out and their registers hung on the net above, one buffer stage
+# earlier; on the trials of the area recovery that left registers on a trunk
+# net with clock slews of 105 to 188 ps at the typical corner, where the
+# sign-off allows 60 (run suni_ibc area recovery trials). The change is routed,
+# and kept only if it routes clean, the port register furthest from the mean
+# comes nearer and no register's clock slew grows.
 set ::late_port_limit 36.0
 if {[info exists ::env(LATE_PORT_LIMIT)]} {
   set ::late_port_limit $::env(LATE_PORT_LIMIT)
 }
 set ::late_leaf_registers 4
+set ::fast_leaf_master BUFx16f_ASAP7_75t_SL
 
 proc clock_arrivals {clock corner} {
   set head "([get_name $clock] ^) r "
@@ -287,46 +291,54 @@ proc driver_inst {net} {
   return ""
 }
 
-proc bypass_leaves {leaves} {
-  set block [ord::get_db_block]
+proc speed_up_leaves {leaves} {
+  set fast [[ord::get_db] findMaster $::fast_leaf_master]
   global_route -start_incremental
+  set changed 0
   foreach leaf $leaves {
-    set parent_net [[$leaf findITerm A] getNet]
-    set leaf_net [[$leaf findITerm Y] getNet]
-    set sinks {}
-    foreach iterm [$leaf_net getITerms] {
-      if {[$iterm getInst] ne $leaf} {
-        lappend sinks $iterm
+    if {[[$leaf getMaster] getName] eq $::fast_leaf_master} {
+      continue
+    }
+    set old [[$leaf getMaster] getName]
+    $leaf swapMaster $fast
+    incr changed
+    utl::info FLW 77 "[$leaf getName] sized from $old to $::fast_leaf_master"
+    foreach iterm [$leaf getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
       }
     }
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $parent_net
-    }
-    utl::info FLW 77 "[$leaf getName] taken out, its [llength $sinks] registers now on [$parent_net getName]"
-    odb::dbInst_destroy $leaf
-    odb::dbNet_destroy $leaf_net
-    if {[$parent_net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$parent_net getWire]
-    }
   }
+  detailed_placement
   global_route -end_incremental
   detailed_route {*}$::all_args
+  return $changed
 }
 
 set leaves [late_port_leaves [get_clocks clk] slow]
+# Worst clock-pin slew of the registers, at either corner
+proc register_clock_slew {} {
+  set worst 0.0
+  foreach pin [all_registers -clock_pins] {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
 set before $::late_port_worst
 if {[llength $leaves] > 0} {
+  set slew_before [register_clock_slew]
   begin_trial
-  bypass_leaves $leaves
+  speed_up_leaves $leaves
   set ::clock_tree_built 1
   read_sdc [file normalize [file dirname [info script]]/../constraints/suni_ibc.sdc]
   set_propagated_clock [all_clocks]
-  set markers [routed_figures "late leaves taken out"]
+  set markers [routed_figures "late leaves sized up"]
   late_port_leaves [get_clocks clk] slow
-  if {$markers > 0 || $::late_port_worst >= $before} {
-    utl::warn FLW 78 [format "taking out the late leaves left %d route markers and port registers up to %.1f ps late, and is taken back" \
-      $markers $::late_port_worst]
+  set slew_after [register_clock_slew]
+  if {$markers > 0 || $::late_port_worst >= $before || $slew_after > $slew_before} {
+    utl::warn FLW 78 [format "sizing up the late leaves left %d route markers, port registers up to %.1f ps late and clock pins up to %.1f ps of slew (%.1f before), and is taken back" \
+      $markers $::late_port_worst $slew_after $slew_before]
     end_trial -undo
   } else {
     end_trial -keep
@@ -341,6 +353,11 @@ if {[llength $leaves] > 0} {
 # alone, where the flow takes the one nearest at both corners together (14 ps
 # of setup and 15 ps of hold apart on the same layout). The hold gap is kept
 # at the ports alone, by the constraints.
+# Delay cells for hold
+# The platform bars every cell of fractional drive (*xp*) to ease congestion, and with them the
+# delay cells HB1xp67 to HB4xp67. Hold repair may take these in RVT, so that a path short of 40 ps
+# gets one or two delay cells in place of three or four buffers.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 repair_routed_timing -rounds 4 -setup_margin 20 -hold_margin 5 -skip_design \
   -repair_args {-skip_last_gasp} \
   -extract_args [list -ext_model_file $rules]

@@ -3,6 +3,9 @@
 LEVEL ?= ibc_window
 FLOW_BUILD ?= $(CURDIR)/build/flow
 NUM_CORES ?= 6
+# The top's layout was judged on 4 threads (run suni_ibc area recovery trials), and runs repeat
+# exactly only at a fixed count, so the top keeps 4 whatever NUM_CORES says.
+suni_ibc_NUM_CORES ?= 4
 
 SYNTHESIS_EXE ?= gatesyn
 LAYOUT_EXE ?= $(shell command -v laypnr)
@@ -60,7 +63,7 @@ $(1)_REPORTS := $(FLOW_BUILD)/$(1)/reports/asap7/$(1)/base
 # Stock flow of this level
 $(1)_FLOW = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_BUILD) \
-  OPENROAD_EXE=$$(LAYOUT_EXE) NUM_CORES=$$(NUM_CORES) DONT_USE_CELLS='$$(DONT_USE_CELLS)' $$($(1)_HOOKS) \
+  OPENROAD_EXE=$$(LAYOUT_EXE) NUM_CORES=$$(or $$($(1)_NUM_CORES),$$(NUM_CORES)) DONT_USE_CELLS='$$(DONT_USE_CELLS)' $$($(1)_HOOKS) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 # Flow settings that synthesis takes from the level's configuration
