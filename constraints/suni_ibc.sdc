@@ -79,11 +79,14 @@ if {$mode eq "shift"} {
 }
 
 # Hold at the ports
-# The layout steps read port hold up to 15 ps better than the sign-off, which times each port from
-# the mean clock arrival at each corner alone (run suni_ibc routed repair). They set
-# ::port_hold_margin before reading this file, and every minimum port delay moves by it. The
-# sign-off never sets it.
+# The layout steps read the inputs' hold up to 15 ps better than the sign-off, which times each port
+# from the mean clock arrival at each corner alone (run suni_ibc routed repair; 11 ps at the slow
+# corner on an engine input in run suni_ibc area recovery trials), and the outputs' hold about 38 ps
+# worse (run suni_ibc area recovery causes). They set ::port_hold_margin before reading this file,
+# and the inputs' minimum delays move by it; the outputs get none, since a margin there only adds
+# hold buffers that the sign-off does not need. The sign-off never sets it.
 set port_min [expr {[info exists ::port_hold_margin] ? -$::port_hold_margin : 0}]
+set port_min_out 0
 
 # Engines
 set engine_inputs [get_ports {eng*_wr_valid eng*_wr_row* eng*_wr_ctu* eng*_wr_blk* eng*_wr_data* eng*_rd_valid eng*_rd_row* eng*_rd_ctu* eng*_rd_bx* eng*_rd_by* eng*_rd_bvx* eng*_rd_bvy*}]
@@ -91,7 +94,7 @@ set engine_outputs [get_ports {eng*_wr_ready eng*_rd_ready eng*_rsp_*}]
 set_input_delay {*}$core_outside -max $engine_budget $engine_inputs
 set_input_delay {*}$core_outside -min $port_min $engine_inputs
 set_output_delay {*}$core_outside -max $engine_budget $engine_outputs
-set_output_delay {*}$core_outside -min $port_min $engine_outputs
+set_output_delay {*}$core_outside -min $port_min_out $engine_outputs
 
 # AXI4 write master
 set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp*}]
@@ -99,7 +102,7 @@ set axi_outputs [get_ports {axi_awvalid axi_awaddr* axi_awlen* axi_wvalid axi_wd
 set_input_delay {*}$core_outside -max $axi_budget $axi_inputs
 set_input_delay {*}$core_outside -min $port_min $axi_inputs
 set_output_delay {*}$core_outside -max $axi_budget $axi_outputs
-set_output_delay {*}$core_outside -min $port_min $axi_outputs
+set_output_delay {*}$core_outside -min $port_min_out $axi_outputs
 
 # AHB-Lite register port
 set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hready ahb_hwdata*}]
@@ -107,7 +110,7 @@ set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp}]
 set_input_delay {*}$fabric_outside -max $ahb_budget $ahb_inputs
 set_input_delay {*}$fabric_outside -min $port_min $ahb_inputs
 set_output_delay {*}$fabric_outside -max $ahb_budget $ahb_outputs
-set_output_delay {*}$fabric_outside -min $port_min $ahb_outputs
+set_output_delay {*}$fabric_outside -min $port_min_out $ahb_outputs
 
 # Scan chains
 # The chain ends are timed in the functional modes too, because the first scan input pins and the
@@ -119,13 +122,13 @@ set core_scan_budget [expr {$mode eq "shift" ? 0.4 * $core_period : $engine_budg
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_in
 set_input_delay {*}$core_outside -min $port_min $core_scan_in
 set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_out
-set_output_delay {*}$core_outside -min $port_min $core_scan_out
+set_output_delay {*}$core_outside -min $port_min_out $core_scan_out
 
 set fabric_scan_budget [expr {$mode eq "shift" ? 0.4 * $fabric_period : $ahb_budget}]
 set_input_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_in[25]}]
 set_input_delay {*}$fabric_outside -min $port_min [get_ports {scan_in[25]}]
 set_output_delay {*}$fabric_outside -max $fabric_scan_budget [get_ports {scan_out[25]}]
-set_output_delay {*}$fabric_outside -min $port_min [get_ports {scan_out[25]}]
+set_output_delay {*}$fabric_outside -min $port_min_out [get_ports {scan_out[25]}]
 
 # Resets
 # rst_n and hresetn are asynchronous at the pins and sampled by their two-flop synchronizers.

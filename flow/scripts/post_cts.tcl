@@ -123,6 +123,175 @@ foreach entry $::sram_clock_pins {
 global_connect
 detailed_placement
 
+# Scan chains in the order of the tree
+# The chains were stitched by location before the tree was built, so neighbouring flops of a chain
+# often hang on different leaves, and on different gated branches, whose skew then asked for hold
+# buffers on the shift path. Each chain keeps its flops, its first and last flop and its ports,
+# and its flops are ordered again so that those on one clock net follow each other: the nets go
+# in the order of their flops' mean position in the chain, and the flops of a net keep their
+# order by location within it. On trial C of run suni_ibc area recovery trials this cut the hops
+# between clock nets from 4,357 to 1,008 and the SI hold buffers after the tree from 596 to 257.
+proc scan_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {[regexp {^(BUF|HB)} $master] && [$inst findITerm A] ne "NULL" && [$inst findITerm Y] ne "NULL"}]
+}
+
+# The SI pins that a net reaches, straight or through buffers
+proc scan_si_behind {net} {
+  set found {}
+  set nets [list $net]
+  for {set next 0} {$next < [llength $nets] && $next < 16} {incr next} {
+    foreach iterm [[lindex $nets $next] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend found $iterm
+      } elseif {[scan_repeater $inst] && [[$iterm getMTerm] getName] eq "A"} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+# The pin on a flop's QN net that leads to a scan output, and that output's name
+proc scan_out_behind {net} {
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      return [list $bterm [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![scan_repeater $inst] || [[$iterm getMTerm] getName] ne "A"} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    for {set depth 0} {$depth < 8 && $out ne "NULL"} {incr depth} {
+      set ports [$out getBTerms]
+      if {[llength $ports] == 1 && [string match scan_out* [[lindex $ports 0] getName]] && [llength [$out getITerms]] == 1} {
+        return [list $iterm [[lindex $ports 0] getName]]
+      }
+      set next ""
+      foreach load [$out getITerms] {
+        if {[$load isInputSignal] && [scan_repeater [$load getInst]] && [llength [$out getITerms]] == 2} {
+          set next [[[$load getInst] findITerm Y] getNet]
+        }
+      }
+      if {$next eq ""} {
+        break
+      }
+      set out $next
+    }
+  }
+  return ""
+}
+
+set reordered_chains 0
+set hops_before 0
+set hops_after 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index] || [$bterm getNet] eq "NULL"} {
+    continue
+  }
+  set heads [scan_si_behind [$bterm getNet]]
+  if {[llength $heads] != 1} {
+    utl::warn FLW 745 "scan_in\[$index\] reaches [llength $heads] scan inputs; chain left as stitched"
+    continue
+  }
+  set head_net [[lindex $heads 0] getNet]
+  set chain {}
+  set flop [[lindex $heads 0] getInst]
+  set tail ""
+  while {1} {
+    lappend chain $flop
+    set qn [[$flop findITerm QN] getNet]
+    set next [scan_si_behind $qn]
+    if {[llength $next] == 0} {
+      set tail [scan_out_behind $qn]
+      break
+    }
+    if {[llength $next] != 1 || [llength $chain] > 5000} {
+      set tail ""
+      break
+    }
+    set flop [[lindex $next 0] getInst]
+  }
+  if {$tail eq "" || [lindex $tail 1] ne "scan_out\[$index\]"} {
+    utl::warn FLW 746 "chain $index could not be followed to its scan output; chain left as stitched"
+    continue
+  }
+  set tail_pin [lindex $tail 0]
+
+  # New order: the last flop stays last, since the stitching chose it
+  set last [lindex $chain end]
+  set body [lrange $chain 0 end-1]
+  set position 0
+  set sums [dict create]
+  foreach inst $body {
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    dict lappend sums $clock $position
+    incr position
+  }
+  set keys {}
+  set position 0
+  foreach inst $body {
+    set clock [[[$inst findITerm CLK] getNet] getName]
+    set places [dict get $sums $clock]
+    set mean [expr {double([tcl::mathop::+ {*}$places]) / [llength $places]}]
+    lappend keys [list $mean $clock $position $inst]
+    incr position
+  }
+  set ordered [lmap key [lsort -real -index 0 [lsort -integer -index 2 $keys]] {lindex $key 3}]
+  lappend ordered $last
+
+  foreach {list counter} [list $chain hops_before $ordered hops_after] {
+    for {set k 1} {$k < [llength $list]} {incr k} {
+      if {[[[lindex $list $k] findITerm CLK] getNet] ne [[[lindex $list [expr {$k - 1}]] findITerm CLK] getNet]} {
+        incr $counter
+      }
+    }
+  }
+
+  # Rewiring: each SI on the QN net of the flop before it
+  set previous $head_net
+  foreach inst $ordered {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  incr reordered_chains
+}
+
+# Buffers left without loads on the old shift paths
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  foreach inst [$block getInsts] {
+    if {![scan_repeater $inst] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        $iterm disconnect
+        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+          odb::dbNet_destroy $net
+        }
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set again 1
+    }
+  }
+}
+utl::info FLW 747 "$reordered_chains scan chains ordered by clock net: $hops_before hops between clock nets before, $hops_after after; $removed idle buffers removed"
+
 # Test control trees
 # Every mode holds scan_en and test_mode constant, so the timer gives their nets no slew, and
 # timing repair is free to hang a dozen clock gates spread over 100 um on one INVx1 (360 ps at
@@ -164,7 +333,7 @@ foreach name $test_ports {
 detailed_placement
 
 # Constraints again
-# Port delays now count from the tree's mean arrival, and timing repair follows that. The ports
+# Port delays now count from the tree's mean arrival, and timing repair follows that. The inputs
 # keep a hold margin of their own (see the top's constraints).
 set ::clock_tree_built 1
 set ::port_hold_margin 15
@@ -173,5 +342,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
+# Delay cells for hold
+# The platform bars every cell of fractional drive (*xp*) to ease congestion, and with them the
+# delay cells HB1xp67 to HB4xp67. Hold repair may take these in RVT, so that a path short of 40 ps
+# gets one or two delay cells in place of three or four buffers.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 repair_timing_helper
 detailed_placement

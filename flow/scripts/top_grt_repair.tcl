@@ -10,6 +10,12 @@ report_worst_slack -min -digits 1
 
 global_route -start_incremental
 
+# Delay cells for hold
+# The platform bars every cell of fractional drive (*xp*) to ease congestion, and with them the
+# delay cells HB1xp67 to HB4xp67. Hold repair may take these in RVT, so that a path short of 40 ps
+# gets one or two delay cells in place of three or four buffers.
+unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+
 # Setup only
 # The global routes of the clock nets detour round the crowded bands, so their
 # estimates put some registers up to 120 ps later at the fast corner than the
@@ -18,7 +24,13 @@ global_route -start_incremental
 # buffers, and 10,700 of the top's 15,012 hold buffers then sat on paths with
 # 75 ps or more of hold slack once routed. Hold is repaired after the tree on
 # the placement's estimates and again on the routed, extracted design.
-repair_timing_helper -setup
+# The repair is called directly, without the flow's hold margin, and with
+# moves that size, swap and rebuild logic but add no buffers: called through
+# the flow's helper it put 6,214 buffers on the global routes, five in six of
+# them on paths that met, and ran four hold passes inside the setup call (run
+# suni_ibc area recovery causes). It can still keep a buffering pass of its
+# own, which run suni_ibc area recovery trials records.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -sequence "unbuffer,size,swap,vt_swap,remap" -skip_last_gasp -verbose
 
 # Port buffers
 # The stitching hangs each chain end on its scan output, and timing repair

@@ -1,5 +1,14 @@
 # suni_ibc top level, ASAP7
 
+# Targets of release 1.1 (area and power recovery), this level's own goals beside the
+# specification's limits, judged on the release run against release 1.0's figures:
+# - placed cells at most 46,000, of them hold buffers and delay cells at most 5,000;
+# - no setup buffering on the global routes on paths that meet their required time;
+# - clock insertion delay at SS below 516 ps and clock skew below 58 ps;
+# - power at the full-rate workload below 278.8 mW;
+# - setup and hold no worse than +13.9 / +10.7 ps here and +20.1 / +11.1 ps flat, port skew no
+#   worse than 32.6 ps, and every check that passed in release 1.0 still passing.
+
 export DESIGN_NAME = suni_ibc
 export DESIGN_NICKNAME = suni_ibc
 export PLATFORM = asap7
@@ -30,6 +39,8 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 # Corners
 # The SRAM has a typical view only, so it stands in both corners.
 export CORNER = WC
+# Estimates follow the extraction rules (see the script).
+export LAYER_PARASITICS_FILE = $(TOP_SCRIPTS)/top_rc.tcl
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
                         $(PARTITION_VIEWS)/ibc_window_slow.lib
@@ -65,13 +76,17 @@ export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/top_place_repair.tcl
 # partition. The partitions' clock pins stay on the tree, which balances each by the insertion
 # delay of its timing view. The skew bound keeps the port registers within the 30 ps of the
 # tree's mean arrival that the port budgets assume; unbounded, the builder spent 254 ps of skew.
+# The tree is built of SLVT buffers, which took its mean insertion delay at SS from 516 ps in
+# release 1.0 to under 400, and with it the 5% derates' share of every hold check between
+# branches. The slew aim at the registers keeps the sign-off's 60 ps limit at the typical corner,
+# which an SLVT tree without it missed by 0.8 ps (run suni_ibc area recovery trials).
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/sram_pre_cts.tcl
-export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-                  -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets -max_skew 40
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+                  -root_buf BUFx16f_ASAP7_75t_SL -sink_clustering_enable -repair_clock_nets -max_skew 40 -max_sink_slew 50
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 # Hold is repaired with 5 ps in hand, the gap between the flow's and the sign-off's hold on the
-# routed top; the ports keep 15 ps more through the constraints.
+# routed top; the inputs keep 15 ps more through the constraints, the outputs none.
 export HOLD_SLACK_MARGIN ?= 5
 export SETUP_SLACK_MARGIN = 0
 # Every repair keeps a fifth of the slew and capacitance limits in hand, because the global
