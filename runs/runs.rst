@@ -488,3 +488,12 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - 1,665 of 1,744 overflowing tracks at x 0 to 20.2 um, y 224.6 to 259.9 um
      - not changed
      - 10,887 hold buffers sorted by endpoint (7,409 on engine inputs); 5 in 6 of the 6,214 buffers of the global-route pass on paths that met
+   * - suni_ibc area recovery trials
+     - a7526a0 (trial L's scripts); trials on copies of f9a2f29 with their own build folders
+     - top from the tree or the floorplan to the final layout, partition of release 1.0.1; sign-off's slack and electrical checks on each finished trial
+     - trial L +24.1 (top)
+     - 0 (trial L)
+     - trial L +11.1 (top)
+     - 1,231 to 1,434 gcells at the first global route, all trials
+     - 0 in every routed trial
+     - trial L: 45,207 placed cells, 4,127 hold cells, mean insertion delay 387.0 ps, spread 58.7 ps at SS; the SRAM clock change (C) and the LVT tree (G) dropped
