@@ -189,108 +189,111 @@ proc scan_out_behind {net} {
   return ""
 }
 
-set reordered_chains 0
-set hops_before 0
-set hops_after 0
-foreach bterm [$block getBTerms] {
-  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index] || [$bterm getNet] eq "NULL"} {
-    continue
-  }
-  set heads [scan_si_behind [$bterm getNet]]
-  if {[llength $heads] != 1} {
-    utl::warn FLW 745 "scan_in\[$index\] reaches [llength $heads] scan inputs; chain left as stitched"
-    continue
-  }
-  set head_net [[lindex $heads 0] getNet]
-  set chain {}
-  set flop [[lindex $heads 0] getInst]
-  set tail ""
-  while {1} {
-    lappend chain $flop
-    set qn [[$flop findITerm QN] getNet]
-    set next [scan_si_behind $qn]
-    if {[llength $next] == 0} {
-      set tail [scan_out_behind $qn]
-      break
-    }
-    if {[llength $next] != 1 || [llength $chain] > 5000} {
-      set tail ""
-      break
-    }
-    set flop [[lindex $next 0] getInst]
-  }
-  if {$tail eq "" || [lindex $tail 1] ne "scan_out\[$index\]"} {
-    utl::warn FLW 746 "chain $index could not be followed to its scan output; chain left as stitched"
-    continue
-  }
-  set tail_pin [lindex $tail 0]
-
-  # New order: the last flop stays last, since the stitching chose it
-  set last [lindex $chain end]
-  set body [lrange $chain 0 end-1]
-  set position 0
-  set sums [dict create]
-  foreach inst $body {
-    set clock [[[$inst findITerm CLK] getNet] getName]
-    dict lappend sums $clock $position
-    incr position
-  }
-  set keys {}
-  set position 0
-  foreach inst $body {
-    set clock [[[$inst findITerm CLK] getNet] getName]
-    set places [dict get $sums $clock]
-    set mean [expr {double([tcl::mathop::+ {*}$places]) / [llength $places]}]
-    lappend keys [list $mean $clock $position $inst]
-    incr position
-  }
-  set ordered [lmap key [lsort -real -index 0 [lsort -integer -index 2 $keys]] {lindex $key 3}]
-  lappend ordered $last
-
-  foreach {list counter} [list $chain hops_before $ordered hops_after] {
-    for {set k 1} {$k < [llength $list]} {incr k} {
-      if {[[[lindex $list $k] findITerm CLK] getNet] ne [[[lindex $list [expr {$k - 1}]] findITerm CLK] getNet]} {
-        incr $counter
-      }
-    }
-  }
-
-  # Rewiring: each SI on the QN net of the flop before it
-  set previous $head_net
-  foreach inst $ordered {
-    set si [$inst findITerm SI]
-    $si disconnect
-    $si connect $previous
-    set previous [[$inst findITerm QN] getNet]
-  }
-  incr reordered_chains
-}
-
-# Buffers left without loads on the old shift paths
-set removed 0
-set again 1
-while {$again} {
-  set again 0
-  foreach inst [$block getInsts] {
-    if {![scan_repeater $inst] || [$inst isDoNotTouch]} {
+# The partition keeps its chains as stitched: release 1.1 leaves its layout as released 1.0.1.
+if {$::env(DESIGN_NAME) eq "suni_ibc"} {
+  set reordered_chains 0
+  set hops_before 0
+  set hops_after 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index] || [$bterm getNet] eq "NULL"} {
       continue
     }
-    set out [[$inst findITerm Y] getNet]
-    if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        $iterm disconnect
-        if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-          odb::dbNet_destroy $net
+    set heads [scan_si_behind [$bterm getNet]]
+    if {[llength $heads] != 1} {
+      utl::warn FLW 745 "scan_in\[$index\] reaches [llength $heads] scan inputs; chain left as stitched"
+      continue
+    }
+    set head_net [[lindex $heads 0] getNet]
+    set chain {}
+    set flop [[lindex $heads 0] getInst]
+    set tail ""
+    while {1} {
+      lappend chain $flop
+      set qn [[$flop findITerm QN] getNet]
+      set next [scan_si_behind $qn]
+      if {[llength $next] == 0} {
+        set tail [scan_out_behind $qn]
+        break
+      }
+      if {[llength $next] != 1 || [llength $chain] > 5000} {
+        set tail ""
+        break
+      }
+      set flop [[lindex $next 0] getInst]
+    }
+    if {$tail eq "" || [lindex $tail 1] ne "scan_out\[$index\]"} {
+      utl::warn FLW 746 "chain $index could not be followed to its scan output; chain left as stitched"
+      continue
+    }
+    set tail_pin [lindex $tail 0]
+
+    # New order: the last flop stays last, since the stitching chose it
+    set last [lindex $chain end]
+    set body [lrange $chain 0 end-1]
+    set position 0
+    set sums [dict create]
+    foreach inst $body {
+      set clock [[[$inst findITerm CLK] getNet] getName]
+      dict lappend sums $clock $position
+      incr position
+    }
+    set keys {}
+    set position 0
+    foreach inst $body {
+      set clock [[[$inst findITerm CLK] getNet] getName]
+      set places [dict get $sums $clock]
+      set mean [expr {double([tcl::mathop::+ {*}$places]) / [llength $places]}]
+      lappend keys [list $mean $clock $position $inst]
+      incr position
+    }
+    set ordered [lmap key [lsort -real -index 0 [lsort -integer -index 2 $keys]] {lindex $key 3}]
+    lappend ordered $last
+
+    foreach {list counter} [list $chain hops_before $ordered hops_after] {
+      for {set k 1} {$k < [llength $list]} {incr k} {
+        if {[[[lindex $list $k] findITerm CLK] getNet] ne [[[lindex $list [expr {$k - 1}]] findITerm CLK] getNet]} {
+          incr $counter
         }
       }
-      odb::dbInst_destroy $inst
-      incr removed
-      set again 1
+    }
+
+    # Rewiring: each SI on the QN net of the flop before it
+    set previous $head_net
+    foreach inst $ordered {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    incr reordered_chains
+  }
+
+  # Buffers left without loads on the old shift paths
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![scan_repeater $inst] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          $iterm disconnect
+          if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+            odb::dbNet_destroy $net
+          }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        set again 1
+      }
     }
   }
+  utl::info FLW 747 "$reordered_chains scan chains ordered by clock net: $hops_before hops between clock nets before, $hops_after after; $removed idle buffers removed"
 }
-utl::info FLW 747 "$reordered_chains scan chains ordered by clock net: $hops_before hops between clock nets before, $hops_after after; $removed idle buffers removed"
 
 # Test control trees
 # Every mode holds scan_en and test_mode constant, so the timer gives their nets no slew, and
@@ -346,6 +349,9 @@ report_clock_latency
 # The platform bars every cell of fractional drive (*xp*) to ease congestion, and with them the
 # delay cells HB1xp67 to HB4xp67. Hold repair may take these in RVT, so that a path short of 40 ps
 # gets one or two delay cells in place of three or four buffers.
-unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+# The partition's repair keeps release 1.0.1's cells.
+if {$::env(DESIGN_NAME) eq "suni_ibc"} {
+  unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+}
 repair_timing_helper
 detailed_placement
