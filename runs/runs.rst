@@ -497,3 +497,12 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - 1,231 to 1,434 gcells at the first global route, all trials
      - 0 in every routed trial
      - trial L: 45,207 placed cells, 4,127 hold cells, mean insertion delay 387.0 ps, spread 58.7 ps at SS; the SRAM clock change (C) and the LVT tree (G) dropped
+   * - release 1.1
+     - 4e8f4d7
+     - make signoff from an empty build folder, the top's record with --only, both sign-offs with --release, own checks, make handoff
+     - +24.1 (top), +160.2 (partition); flat +17.6
+     - 0
+     - +11.1 (top), +12.5 (partition); flat +11.6
+     - about 1,400 gcells at the first global route
+     - 0 at both levels
+     - partition and top SIGNOFF PASS with --release; 45,207 top cells placed, 4,127 hold cells, insertion delay 387 ps, skew 58.7 ps, port skew 38.2 ps, 277.6 mW; partition byte for byte release 1.0.1's
