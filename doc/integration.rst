@@ -8,10 +8,12 @@ the switchable rail VDD_IBC, and the top logic around them on the always-on rail
 VDD. The chip sees four engine ports, an AXI4 write master, an AHB-Lite register
 port, clock, reset and scan pins, and bumps on three supply nets. These notes
 are for placing the block in the chip and closing its timing and power there.
-They describe the layout as built in run *release 1.0.1*. It equals that of
-run *release 1.0* except for 165 supply vias inside the partition, and every
-figure of the two runs but the top's DRC markers is the same, so figures named for either hold for
-both. The ports and
+They describe the layout as built in run *release 1.1*. Its partition, floorplan,
+pins, bumps and grid are those of run *release 1.0.1*, which equals run *release
+1.0* but for 165 supply vias inside the partition, so figures of those named for
+either run hold here. Release 1.1 placed, clocked, repaired and routed the top
+again (run *suni_ibc area recovery trials*): its timing, clock, power and drop
+figures are named for run *release 1.1*. The ports and
 registers are in *suni-ibc interface*, and the design behind them in *suni-ibc
 specification*.
 
@@ -452,17 +454,17 @@ leaves nothing for the package or for anything else above the bumps.
      - 2.625%
      - 2.1%
      - VDD
-     - 0.53% (run *release 1.0*)
+     - 1.24% (run *release 1.1*)
    * -
      -
      -
      - VDD_IBC
-     - 1.55% (run *release 1.0*)
+     - 1.55% (run *release 1.1*)
    * -
      -
      -
      - VSS
-     - 0.65% (run *release 1.0*)
+     - 0.92% (run *release 1.1*)
    * - sum
      - 3.0%
      - 2.4%
@@ -470,7 +472,10 @@ leaves nothing for the package or for anything else above the bumps.
      -
 
 Each level keeps within its share. The sum of both levels at 1.25 times the
-power is 0.66% on VDD, 2.15% on VDD_IBC and 1.02% on VSS, against 3%. The
+power is 1.55% on VDD, 2.15% on VDD_IBC and 1.36% on VSS, against 3% (run
+*release 1.1*; 0.66%, 2.15% and 1.02% in release 1.0). The top's VDD and VSS
+drops rose from 0.53% and 0.65% with release 1.1's tree: their worst points are
+clock buffers in the east band (``clkbuf_leaf_1_clk`` and ``clkbuf_5_3__f_clk``). The
 VDD_IBC figure is read at partition 0's supply terminal, where the analysis
 takes the partition's current in from the M6 pins (*suni-ibc specification*,
 section IR drop budget). The chip's own grid above M9 adds to these figures.
@@ -485,8 +490,8 @@ section IR drop budget). The chip's own grid above M9 adds to these figures.
      - 61.9 mW
      - *ibc_window three columns*
    * - whole block, four partitions included
-     - 278.8 mW
-     - *release 1.0*
+     - 277.6 mW (278.8 mW in release 1.0)
+     - *release 1.1*
 
 
 Clocks and timing
@@ -505,30 +510,38 @@ The top's tree balances each partition's clock pin by the insertion delay of the
 partition's timing view. Inside the partition the registers are clocked 182 to
 201 ps after its pin (run *ibc_window three columns*).
 
-.. list-table:: Top clock tree (run *release 1.0*)
+.. list-table:: Top clock tree (run *release 1.1*; release 1.0 in brackets)
    :header-rows: 1
 
    * - figure
      - value
      - limit
    * - ``clk`` latency, mean register arrival, SS
-     - 516 ps
+     - 387 ps (516 ps)
      -
    * - ``clk`` latency, TT
-     - 396 ps
+     - 308 ps (396 ps)
      -
    * - ``clk`` latency, FF
-     - 326 ps
+     - 266 ps (326 ps)
      -
    * - clock skew
-     - 58 ps
+     - 58.7 ps (58 ps)
      -
    * - port skew (port registers from the mean arrival), SS
-     - 32.6 ps
+     - 38.2 ps (32.6 ps)
      - 50 ps
    * - clock-pin slew
-     - 41.9 ps
+     - 37.7 ps (41.9 ps)
      - 60 ps at TT
+
+The tree is built of SLVT buffers. Release 1.1 set itself a skew below release
+1.0's 58 ps and a port skew no worse than 32.6 ps, and missed both: a dozen
+registers of engine 2's read unit behind one clock gate arrive last, and two
+port registers on one leaf (engine 0's ``input_valid`` and a crossbar
+``response_error``) stand furthest from the mean (run *suni_ibc area recovery
+trials*). Both figures are within the sign-off's limits, and the port budgets
+hold with them.
 
 Balancing the chip's tree
 -------------------------
@@ -562,9 +575,12 @@ the engine budget on ``clk`` and the AHB budget on ``hclk`` for chain 25, and
 every port gets 40% of the period outside in ``shift``. The block was timed with
 a ``BUFx4_ASAP7_75t_L`` driving every input and 10 fF on every output.
 
-The layout steps keep 15 ps more hold at the ports than the sign-off asks,
-because the flow and the sign-off were seen 15 ps apart there. That margin is
-set only in the flow, never in the sign-off or the hand-off constraints.
+The layout steps keep 15 ps more hold at the input ports than the sign-off asks,
+because the flow read them up to 15 ps better than the sign-off, and none at the
+outputs, where the flow reads hold about 38 ps worse than the sign-off (runs
+*suni_ibc area recovery causes* and *suni_ibc area recovery trials*). That
+margin is set only in the flow, never in the sign-off or the hand-off
+constraints.
 
 .. list-table:: Sign-off slack
    :header-rows: 1
@@ -574,21 +590,22 @@ set only in the flow, never in the sign-off or the hand-off constraints.
      - hold, FF
      - run
    * - top, with the partitions by their views
-     - +13.9 ps
-     - +10.7 ps
-     - *release 1.0*
-   * - flat, both levels' netlists and parasitics
-     - +20.1 ps
+     - +24.1 ps
      - +11.1 ps
-     - *release 1.0*
+     - *release 1.1*
+   * - flat, both levels' netlists and parasitics
+     - +17.6 ps
+     - +11.6 ps
+     - *release 1.1*
    * - partition
      - +160.2 ps
      - +12.5 ps
      - *ibc_window three columns*
 
-The top's Liberty views agree with flat timing of the block within 6.4 ps of
-setup and 6.3 ps of hold on every other port at every corner (``make handoff``
-in run *release 1.0*). The tolerance of that comparison is
+The top's Liberty views agree with flat timing of the block within 13.3 ps of
+setup and 13.5 ps of hold on every other port at every corner, the largest at
+the slow corner (``make handoff`` in run *release 1.1*; 6.4 and 6.3 ps in
+release 1.0). The tolerance of that comparison is
 20 ps. It was set after the first reading at the slow corner, on a trial layout
 before the final build, which differed by up to 15.7 ps.
 
@@ -822,6 +839,12 @@ chip's DRC with them merged is still the final check at their pin edges.
 
 Other open points:
 
+* Release 1.1 set itself targets beyond the specification's limits and missed
+  three: the top's clock skew (58.7 ps against below 58 ps), its port skew
+  (38.2 ps against 32.6 ps) and flat setup (+17.6 ps against +20.1 ps), each
+  within the limits (run *suni_ibc area recovery trials* and run *release
+  1.1*). The global routes of the top overflow in the west band's upper part
+  (about 1,400 gcells at the first route), which the detailed router clears.
 * A core reset taken while VDD_IBC is off is specified from the RTL in
   *suni-ibc interface*, section Power sequence. The clamps and the restart hold
   through the reset, and software clears the clock enable (POWER = 0b011) and

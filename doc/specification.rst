@@ -860,11 +860,12 @@ top.
 SRAM power is counted as 2 mW for each ``fakeram_256x64`` and 3.5 mW for each
 ``fakeram_256x128``. At the full rate we estimated about 45 mW a partition (24 mW
 of it in the macros) and 25 mW in the top. The sign-off's workload gives 61.9 mW
-a partition and 278.8 mW for the whole block, four partitions included (run
-*release 1.0*). The top's drop with the bumps as sources is
-0.53% on VDD, 1.55% on VDD_IBC and 0.65% on VSS, and the partition's 0.17%
-(runs *suni_ibc partition straps* and *release 1.0*). The sum of both levels at 1.25 times the
-power is 0.66% on VDD, 2.15% on VDD_IBC and 1.02% on VSS, within the 3%. With
+a partition and 277.6 mW for the whole block, four partitions included (run
+*release 1.1*; 278.8 mW in run *release 1.0*). The top's drop with the bumps as
+sources is 1.24% on VDD, 1.55% on VDD_IBC and 0.92% on VSS, and the partition's
+0.17% (runs *suni_ibc partition straps* and *release 1.1*). The sum of both
+levels at 1.25 times the power is 1.55% on VDD, 2.15% on VDD_IBC and 1.36% on
+VSS, within the 3%. With
 M7 straps every 10.8 um over the partitions VDD_IBC had dropped 2.33% (run
 *make signoff from a clean build*): the analysis takes each partition's
 current at the centres of its M6 pin shapes, and from there it ran along the
@@ -1019,7 +1020,13 @@ clean build*). With the denser M7 straps over the partitions (`Layers and
 power grid`_) the placement moved and the setup repair on the global routes
 kept a buffering pass: the top places 56,484 cells, 10,887 of them hold buffers
 and 6,214 buffers of that pass, and the block 98,324 (run *release 1.0*).
-Neither level is padded or cut.
+Release 1.1 recovered the top's repairs (run *suni_ibc area recovery trials*):
+with estimates that follow the extraction rules, an SLVT clock tree, scan
+chains ordered by clock net, delay cells for hold and no hold margin on the
+outputs, the top places 45,207 cells, 4,127 of them hold buffers and delay
+cells, with no buffer kept from the setup repair on the global routes, and the
+block 87,047 against about 104,000 planned (run *release 1.1*). Neither level
+is padded or cut.
 
 The specification's limits give the planned sizes as 44,000 cells for the
 partition and 32,000 for the top, twice the estimates above, on purpose: the

@@ -12,9 +12,78 @@ clamps, an AHB-Lite register port and the outbound buffer of two 256x128 SRAMs.
 
 ![Final top layout: the four partitions 2x2, the two outbound SRAMs at the ends of the north band, the monitor keep-out at the south edge](doc/images/suni_ibc_small.png)
 
-The picture shows the routed top of run release 1.0.1, drawn by `make pictures`
-(`flow/scripts/layout_picture.tcl`) from its final DEF. `doc/images/` also holds larger pictures of
-both final layouts and of the top's power grid.
+The picture shows the routed top of run release 1.1, drawn by `make pictures`
+(`flow/scripts/layout_picture.tcl`) from its final DEF, which draws the macros alone and so
+matches release 1.0.1's; `doc/images/suni_ibc_final.png` shows the routed top of run release 1.1.
+`doc/images/` also holds pictures of the partition's final layout and of the top's power grid.
+
+## Release 1.1
+
+Release 1.1 is commit 4e8f4d7. It recovers area and power at the top: the RTL, the bench, the SRAM
+and clock-gate models, the specification's limits and the partition's layout are those of release
+1.0.1 (the partition's final DEF, netlist and abstract are byte for byte release 1.0.1's). Run
+release 1.1 (in `runs/`) built both levels from a clean checkout and an empty build folder with
+`make signoff`, then ran each level's sign-off with `--release` and `make handoff`.
+
+- `ibc_window` (the partition): **SIGNOFF PASS** in `make signoff` and with `--release`.
+- `suni_ibc` (the top): **SIGNOFF PASS** with `--release`. Its plain sign-off inside `make
+  signoff` stopped with errors in five checks when the disk filled with the trials' build folders;
+  after these were removed, a run with `--record` and `--only` on the checks that hold recorded
+  figures wrote the top's rows of `runs/signoff.csv`, and the whole sign-off with `--release`
+  passed on the same build, its record check included.
+- The project's own checks pass: flat timing, the netlist simulations and their faults, the clamp
+  check, the engine-port register check, the drop at 1.25 times the power, and the hand-off with
+  every view read back (53 files).
+
+So release 1.1 is **signed off** at both levels.
+
+What release 1.1 changed, all in the top's layout scripts and constraints (run suni_ibc area
+recovery causes, then run suni_ibc area recovery trials):
+
+- The layout's estimates follow the extraction rules, which the routed repair and the sign-off
+  read, so the tree is built and the global routes are judged on wires priced as they will be
+  extracted.
+- The top's clock tree is built of SLVT buffers with a slew aim at the registers: 727 tree buffers
+  in place of 863, and a mean insertion delay at SS of 387 ps in place of 516.
+- Scan chains are ordered by clock net after the tree, which cut the shift hops between clock nets
+  from about 4,400 to 1,000.
+- Hold repair may take the kit's delay cells (HB1xp67 to HB4xp67), which the platform bars with
+  every fractional-drive cell.
+- The outputs lose the 15 ps port hold margin, which the flow, 38 ps more pessimistic there than
+  the sign-off, did not need; the inputs keep it, since the flow reads them up to 11 ps better.
+- The setup repair on the global routes adds no buffers by its moves and no hold margin; the
+  routed repair sizes a late port register's leaf in place of taking it out, and takes back any
+  change that grows a register's clock slew.
+- The top's layout runs on a fixed 4 threads, the count its trials were judged on.
+
+| figure | release 1.0 | release 1.1 | release 1.1 target |
+|---|---|---|---|
+| top placed cells | 56,484 | 45,207 | at most 46,000 |
+| hold buffers and delay cells | 10,886 | 4,127 | at most 5,000 |
+| setup buffers kept on the global routes | 6,214 | 0 | none on paths that meet |
+| clock insertion delay at SS (mean register arrival) | 516 ps | 387 ps | below 516 ps |
+| clock skew at SS | 58 ps | 58.7 ps | below 58 ps: **missed** |
+| port skew at SS | 32.6 ps | 38.2 ps (limit 50) | at most 32.6 ps: **missed** |
+| top power, full-rate workload | 278.8 mW | 277.6 mW (the top's own cells 24.1 to 22.9 mW) | below 278.8 mW |
+| top setup / hold | +13.9 / +10.7 ps | +24.1 / +11.1 ps | no worse |
+| flat setup / hold | +20.1 / +11.1 ps | +17.6 / +11.6 ps | no worse: setup **missed** |
+| static drop VDD / VDD_IBC / VSS | 0.53% / 1.55% / 0.65% | 1.24% / 1.55% / 0.92% (limit 2.1%) | within the limits |
+| SLVT share at the top | 13.0% | 7.4% | at most 25% |
+
+Three targets are missed and stay open. The skew and the port skew kept their best figures after
+four attempts each (run suni_ibc area recovery trials, section Targets that the trials missed):
+the skew is set by a dozen registers of engine 2's read unit behind one clock gate whose branch
+runs across the engine, the port skew by two port registers on one leaf that the routed repair
+could not bring nearer the mean without breaking the clock slew limit. Both stay within the
+sign-off's limits. Flat setup is 2.5 ps worse than release 1.0's, on a path of the top alone
+(`axi_bvalid` to an outstanding-count register of the AXI master, which the top's own sign-off
+reads at +24.1 ps or more); it was measured only on the release run and not yet worked on. The
+VDD and VSS drops rose with the new tree and stay within their limits (run release 1.1). Every
+check that passed in release 1.0 passes, and the pending list is still empty.
+
+Release 1.0 is commit bc8c41f (run release 1.0). Its commit still builds: a clean checkout of it
+with an empty build folder was rebuilt in run release 1.0.1 (section Release 1.0 rebuilt) to the
+same DEFs and netlists; it was not rebuilt again for release 1.1, whose tools and kit are the same.
 
 ## Release 1.0.1
 
@@ -60,7 +129,8 @@ What release 1.0.1 changed:
 
 The layout of release 1.0.1 equals release 1.0's except for those 165 vias. The top's DEF, both
 netlists and both levels' parasitics are byte for byte release 1.0's, and so are the partition's
-views, from which the top is built. Every timing, power, drop and cell figure below is the same.
+views, from which the top is built. Every timing, power, drop and cell figure of run release 1.0.1
+was release 1.0's; the table below gives release 1.1's.
 
 Release 1.0 is commit bc8c41f (run release 1.0). Its commit still builds: a clean checkout of it
 with an empty build folder gave DEFs and netlists equal to release 1.0's byte for byte and GDS
@@ -76,28 +146,28 @@ drop from 2.33% to 1.55% (run suni_ibc partition straps).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz | partition +160.2 ps; top +13.9 ps; flat +20.1 ps | release 1.0.1 |
-| hold at FF | met | partition +12.5 ps; top +10.7 ps; flat +11.1 ps | as above |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz | partition +160.2 ps; top +24.1 ps; flat +17.6 ps | release 1.1 |
+| hold at FF | met | partition +12.5 ps; top +11.1 ps; flat +11.6 ps | as above |
 | AHB-Lite clock, scan shift | 400 MHz asynchronous; 100 MHz | every mode constrained; shift passes at both levels | as above |
 | uncertainty | 30 ps setup, 8 ps hold | in the constraints; sign-off `sdc` passes at both levels | as above |
-| port budgets | engines 400 ps, AXI 500 ps, AHB 1.1 ns | in the constraints; port skew 32.6 ps of 50 at the top | as above |
+| port budgets | engines 400 ps, AXI 500 ps, AHB 1.1 ns | in the constraints; port skew 38.2 ps of 50 at the top | as above |
 | modes | func, func_off, shift | both levels pass timing, slew and the clock checks in every mode | as above |
-| SLVT share | at most 25% of cells | partition 0.0%; top 13.0% | release 1.0.1, own script on the final netlists |
-| partition utilization | 53% | 52.96% | release 1.0.1, own script on the final DEF |
-| top outline | 1.2:1, channels at most 12 um | 420.4 x 350.4 um (1.2:1), channels 10 um, keep-out clear below M8, and open on every layer in the abstract | release 1.0.1, own scripts on the final DEF and the abstract |
-| die areas | at most 19,760 and 169,200 um2 | partition 19,731 um2; top 147,308 um2 | release 1.0.1 |
-| static drop at 1.25x the full-rate power | 3% a rail (0.3% partition and 2.1% top at 1x) | partition 0.17%; top VDD 0.53%, VDD_IBC 1.55%, VSS 0.65%; both levels at 1.25x: VDD 0.66%, VDD_IBC 2.15%, VSS 1.02% | as above |
-| DRC and LVS | no class of error beyond a stock block's | both levels pass; the top's DRC judges no marker (8 in release 1.0) | release 1.0.1 |
-| read interval | at most 3.0 cycles | 3.000 | release 1.0.1, bench workload run |
-| write interval | at most 6.0 cycles | 6.000 | release 1.0.1, bench workload run |
-| read latency | at most 10 cycles | 10 | release 1.0.1, every bench run |
-| cells | about 22,000 a partition, 16,000 top, 104,000 placed | partition 7,391 synthesized, 10,460 placed; top 27,863 synthesized, 56,484 placed; 98,324 placed in all | release 1.0.1 |
+| SLVT share | at most 25% of cells | partition 0.0%; top 7.4% | release 1.1, own script on the final netlists |
+| partition utilization | 53% | 52.96% | release 1.1, own script on the final DEF |
+| top outline | 1.2:1, channels at most 12 um | 420.4 x 350.4 um (1.2:1), channels 10 um, keep-out clear below M8, and open on every layer in the abstract | release 1.1, own scripts on the final DEF and the abstract |
+| die areas | at most 19,760 and 169,200 um2 | partition 19,731 um2; top 147,308 um2 | release 1.1 |
+| static drop at 1.25x the full-rate power | 3% a rail (0.3% partition and 2.1% top at 1x) | partition 0.17%; top VDD 1.24%, VDD_IBC 1.55%, VSS 0.92%; both levels at 1.25x: VDD 1.55%, VDD_IBC 2.15%, VSS 1.36% | release 1.1 |
+| DRC and LVS | no class of error beyond a stock block's | both levels pass; the top's DRC judges no marker (8 in release 1.0) | release 1.1 |
+| read interval | at most 3.0 cycles | 3.000 | release 1.1, bench workload run |
+| write interval | at most 6.0 cycles | 6.000 | release 1.1, bench workload run |
+| read latency | at most 10 cycles | 10 | release 1.1, every bench run |
+| cells | about 22,000 a partition, 16,000 top, 104,000 placed | partition 7,391 synthesized, 10,460 placed; top 27,863 synthesized, 45,207 placed; 87,047 placed in all | release 1.1 |
 | SRAM macros | 50 | 48 `fakeram_256x64` in the partitions, 2 `fakeram_256x128` at the top | |
-| scan | full scan, chains of about 1,200 flops | partition 4 chains of 801 to 803; top 8 `clk` chains of 1,140, one of 1,136 and one `hclk` chain of 101 | release 1.0.1, netlist simulations on the final netlists |
-| isolation clamps | one AND gate at every partition output pin | 1,564 clamps, each at most 3.443 um from its pin, nothing else on the pin's net | release 1.0.1, own clamp check on the final DEF |
-| power-down simulation | no unknown at the outputs or in always-on flops | passes for each partition alone, all four, and after a disable that leaves partial groups | release 1.0.1, netlist simulations on the final netlists |
-| coverage | 90% of lines and branches | top 99.8% and 99.8%; partition 100% and 100% | release 1.0.1 |
-| mutants | at least 85% of all, 70% of control mutants | top 100% and 100%; partition 96.7% and 100%, or 93.3% and 85% by its own bench alone, which counts at a release | release 1.0.1 |
+| scan | full scan, chains of about 1,200 flops | partition 4 chains of 801 to 803; top 8 `clk` chains of 1,140, one of 1,136 and one `hclk` chain of 101 | release 1.1, netlist simulations on the final netlists |
+| isolation clamps | one AND gate at every partition output pin | 1,564 clamps, each at most 3.443 um from its pin, nothing else on the pin's net | release 1.1, own clamp check on the final DEF |
+| power-down simulation | no unknown at the outputs or in always-on flops | passes for each partition alone, all four, and after a disable that leaves partial groups | release 1.1, netlist simulations on the final netlists |
+| coverage | 90% of lines and branches | top 99.8% and 99.8%; partition 100% and 100% | release 1.1 |
+| mutants | at least 85% of all, 70% of control mutants | top 100% and 100%; partition 96.7% and 100%, or 93.3% and 85% by its own bench alone, which counts at a release | release 1.1 |
 
 The run names refer to the records in `runs/`. Figures that involve the SRAMs rest on the kit's
 abstract, typical-only SRAM views and are estimates.
@@ -106,9 +176,9 @@ The cell counts miss the plan in both directions. The partition is about a third
 size even at the largest accepted write buffer depth (10), because its read path is narrow and
 clock gating replaced the hold multiplexers. The top is larger than its plan, because the
 outbound buffer keeps four 256-bit beat registers an engine, and because the tree, the ports and
-the repairs add about 28,600 cells to its 27,863 synthesized ones: 10,887 hold buffers and 6,214
-buffers of the setup repair on the global routes among them (run suni_ibc partition straps, which
-the releases repeat). Neither is padded or cut. The specification's limits give the planned
+the repairs add 17,344 cells to its 27,863 synthesized ones, 4,127 hold buffers and delay cells
+among them (run release 1.1; 28,621 with 10,886 hold buffers and 6,214 buffers of the setup
+repair on the global routes in release 1.0). Neither is padded or cut. The specification's limits give the planned
 sizes as 44,000 and 32,000 cells, twice the estimates, and the size check allows 1.5 times
 those.
 
@@ -134,7 +204,12 @@ Closed:
   inputs. The constraints set no slew limit on clock paths, so no clock-pin slew check of our own
   is owed; the sign-off's own clock slew check passes at both levels.
 
-Open: nothing in `signoff/pending`. The integration notes list what the block leaves to the chip
+Open: nothing in `signoff/pending`. Of release 1.1's own targets three are missed: the top's clock
+skew (58.7 ps against below 58), its port skew (38.2 ps against 32.6) and flat setup (+17.6 ps
+against +20.1), each within the specification's limits (section Release 1.1). The west band's
+overflow on the global routes (about 1,400 gcells at the first route, 1,736 edges in release 1.0),
+which the detailed router clears, is not removed either: it needs a wider band or routes over
+partition 0 on M7. The integration notes list what the block leaves to the chip
 and the points still open outside the sign-off, among them that scan capture is neither
 constrained nor simulated, that the VDD_IBC ramp has not been analysed, and that the core reset
 taken while VDD_IBC is off is specified from the RTL but not simulated, because the bench is
