@@ -19,7 +19,10 @@ matches release 1.0.1's; `doc/images/suni_ibc_final.png` shows the routed top of
 
 ## Release 1.1
 
-Release 1.1 is commit 4e8f4d7. It recovers area and power at the top: the RTL, the bench, the SRAM
+Release 1.1 is commit 4e8f4d7, the files that built its layout; the figures that its run recorded
+in `runs/signoff.csv` came in at commit 696f15f, which changes only `runs/`. A checkout of 4e8f4d7
+builds the same layout, and its sign-off's record check reads that file from 696f15f on. It
+recovers area and power at the top: the RTL, the bench, the SRAM
 and clock-gate models, the specification's limits and the partition's layout are those of release
 1.0.1 (the partition's final DEF, netlist and abstract are byte for byte release 1.0.1's). Run
 release 1.1 (in `runs/`) built both levels from a clean checkout and an empty build folder with
