@@ -149,3 +149,11 @@ took from 20:25 to 22:41 UTC, 2 hours 16 minutes, with the stop and the disk cle
 The top's DRC judged no marker (398,602 markers of rules that stock blocks break too, not judged,
 against 395,281 in release 1.0.1). Coverage 99.8% of lines and branches and mutants 100% and
 100% at the top; at the partition 93.3% and 85% of its mutants by its own bench at the release.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit f4ae49c, with an empty HOME and only ``PATH``, ``FLOW_HOME``,
+``PDK_ROOT`` and ``PYTHON_EXE`` in the environment: exit 0 in 888 seconds (14.8 minutes), within
+the 20 minutes. An earlier one at 4e8f4d7, run at a lower priority beside the release run, took
+1,012 seconds and also exited 0.
