@@ -795,6 +795,15 @@ UPF, the bump list and the logs of the power simulation. Every view is read back
 by the tool that consumes it, and ``MANIFEST.tsv`` lists each file with its
 size, checksum, the layout stage and source it came from, and the commit.
 
+Each level's Liberty view is written in a timing session of its own, with only
+that corner's libraries and parasitics loaded. With several corners in one
+session the fast view would take the slow corner's clock-to-output and hide
+hold misses at the chip. In the views of run *release 1.1* the smallest entry
+of each clock-to-output table spans 143 to 213 ps at the fast corner, 186 to
+281 ps at typical and 261 to 400 ps at slow for the partition (782 arcs), and
+111 to 532, 144 to 632 and 205 to 815 ps for the top (2,368 arcs), so each
+view carries its own corner's delays.
+
 The read-back of the abstracts holds each against its DEF. The top's must leave
 the monitor keep-out free of obstructions and pins on every layer and give every
 M8 and M9 supply shape of the DEF as a pin shape of its own net, with no
