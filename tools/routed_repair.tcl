@@ -348,17 +348,22 @@ if {[llength $leaves] > 0} {
 # Setup and hold
 # Each round repairs, routes the changes and extracts again, and a round that
 # loses is taken back. The slew repair above stands in for the router's own.
-# The 20 ps of setup kept in hand cover the gap to the sign-off's port
+# The 30 ps of setup kept in hand cover the gap to the sign-off's port
 # timing, which takes the register nearest the mean arrival at each corner
 # alone, where the flow takes the one nearest at both corners together (14 ps
-# of setup and 15 ps of hold apart on the same layout). The hold gap is kept
-# at the ports alone, by the constraints.
+# of setup and 15 ps of hold apart on the same layout), and the gap to flat
+# timing across both levels, whose own extraction and reference register read
+# the top's input paths lower still: on release 1.1's first layout this step
+# ended at +22.4 ps, and the sign-off read +24.1 ps and flat timing +17.6 ps,
+# both on axi_bvalid into the outstanding-write count (run suni_ibc flat
+# setup).
+# The hold gap is kept at the ports alone, by the constraints.
 # Delay cells for hold
 # The platform bars every cell of fractional drive (*xp*) to ease congestion, and with them the
 # delay cells HB1xp67 to HB4xp67. Hold repair may take these in RVT, so that a path short of 40 ps
 # gets one or two delay cells in place of three or four buffers.
 unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-repair_routed_timing -rounds 4 -setup_margin 20 -hold_margin 5 -skip_design \
+repair_routed_timing -rounds 4 -setup_margin 30 -hold_margin 5 -skip_design \
   -repair_args {-skip_last_gasp} \
   -extract_args [list -ext_model_file $rules]
 routed_figures "timing repair"
