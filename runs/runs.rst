@@ -497,7 +497,7 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - 1,231 to 1,434 gcells at the first global route, all trials
      - 0 in every routed trial
      - trial L: 45,207 placed cells, 4,127 hold cells, mean insertion delay 387.0 ps, spread 58.7 ps at SS; the SRAM clock change (C) and the LVT tree (G) dropped
-   * - release 1.1
+   * - release 1.1 first cut
      - 4e8f4d7
      - make signoff from an empty build folder, the top's record with --only, both sign-offs with --release, own checks, make handoff
      - +24.1 (top), +160.2 (partition); flat +17.6
@@ -506,3 +506,12 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - about 1,400 gcells at the first global route
      - 0 at both levels
      - partition and top SIGNOFF PASS with --release; 45,207 top cells placed, 4,127 hold cells, insertion delay 387 ps, skew 58.7 ps, port skew 38.2 ps, 277.6 mW; partition byte for byte release 1.0.1's
+   * - suni_ibc flat setup
+     - trials on worktrees of 56a20df; Q taken as c9f5c3d
+     - top from the tree (P) or the detailed route (Q) to the final layout; flat timing on each; sign-off's slack, electrical and clocks checks on Q
+     - P: flat +10.1; Q: +29.1 (top), flat +21.5
+     - 0
+     - P: flat +11.3; Q: +11.0 (top), flat +11.6
+     - P: congestion total 1,964 at the first global route; Q unchanged (1,838)
+     - 0 (routed repair) in both
+     - P (useful skew on the outstanding-write count) dropped: 46,489 placed cells; Q (30 ps of setup in hand at the routed repair) taken: 45,213 placed cells, 4,130 hold cells

@@ -257,7 +257,7 @@ What each trial showed
 - N: evening the tree again after the late leaves were taken out changed no figure of the flow, so
   the two registers on the trunk net kept their slew; the trial was stopped before sign-off.
 
-Trial L is release 1.1's layout: its scripts are those of the release commit, but for comments and
+Trial L is the layout of release 1.1's first cut (run *release 1.1 first cut*): its scripts are those of the release commit, but for comments and
 the per-level thread count, which pins the top at the 4 threads that trial L ran on.
 
 Targets that the trials missed

@@ -1,5 +1,10 @@
-release 1.1
-===========
+release 1.1 first cut
+=====================
+
+Release 1.1 was first cut at commit 4e8f4d7, and this is its release run. Its flat setup missed
+the release's target (+17.6 ps against +20.1 ps), which run *suni_ibc flat setup* then met with
+30 ps of setup in hand at the routed repair. Release 1.1 was cut again at commit c9f5c3d with that
+change alone, and run *release 1.1* records it; the figures below are the first cut's.
 
 The release run of commit 4e8f4d7, from a clean checkout (``git clone`` of the repository, with the
 lock folder beside it) and an empty build folder, on the machine's 15 cores. A first attempt at
