@@ -12,8 +12,8 @@ They describe the layout as built in run *release 1.1*. Its partition, floorplan
 pins, bumps and grid are those of run *release 1.0.1*, which equals run *release
 1.0* but for 165 supply vias inside the partition, so figures of those named for
 either run hold here. Release 1.1 placed, clocked, repaired and routed the top
-again (run *suni_ibc area recovery trials*): its timing, clock, power and drop
-figures are named for run *release 1.1*. The ports and
+again (runs *suni_ibc area recovery trials* and *suni_ibc flat setup*): its
+timing, clock, power and drop figures are named for run *release 1.1*. The ports and
 registers are in *suni-ibc interface*, and the design behind them in *suni-ibc
 specification*.
 
@@ -526,10 +526,10 @@ partition's timing view. Inside the partition the registers are clocked 182 to
      - 266 ps (326 ps)
      -
    * - clock skew
-     - 58.7 ps (58 ps)
+     - 58.8 ps (58 ps)
      -
    * - port skew (port registers from the mean arrival), SS
-     - 38.2 ps (32.6 ps)
+     - 38.4 ps (32.6 ps)
      - 50 ps
    * - clock-pin slew
      - 37.7 ps (41.9 ps)
@@ -590,11 +590,11 @@ constraints.
      - hold, FF
      - run
    * - top, with the partitions by their views
-     - +24.1 ps
-     - +11.1 ps
+     - +29.1 ps
+     - +11.0 ps
      - *release 1.1*
    * - flat, both levels' netlists and parasitics
-     - +17.6 ps
+     - +21.5 ps
      - +11.6 ps
      - *release 1.1*
    * - partition
@@ -849,10 +849,10 @@ chip's DRC with them merged is still the final check at their pin edges.
 Other open points:
 
 * Release 1.1 set itself targets beyond the specification's limits and missed
-  three: the top's clock skew (58.7 ps against below 58 ps), its port skew
-  (38.2 ps against 32.6 ps) and flat setup (+17.6 ps against +20.1 ps), each
-  within the limits (run *suni_ibc area recovery trials* and run *release
-  1.1*). The global routes of the top overflow in the west band's upper part
+  two: the top's clock skew (58.8 ps against below 58 ps) and its port skew
+  (38.4 ps against 32.6 ps), each within the limits (run *suni_ibc area
+  recovery trials* and run *release 1.1*). Its flat setup target, missed by
+  the release's first cut, is met (run *suni_ibc flat setup*). The global routes of the top overflow in the west band's upper part
   (about 1,400 gcells at the first route), which the detailed router clears.
 * A core reset taken while VDD_IBC is off is specified from the RTL in
   *suni-ibc interface*, section Power sequence. The clamps and the restart hold

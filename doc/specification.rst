@@ -1023,9 +1023,9 @@ and 6,214 buffers of that pass, and the block 98,324 (run *release 1.0*).
 Release 1.1 recovered the top's repairs (run *suni_ibc area recovery trials*):
 with estimates that follow the extraction rules, an SLVT clock tree, scan
 chains ordered by clock net, delay cells for hold and no hold margin on the
-outputs, the top places 45,207 cells, 4,127 of them hold buffers and delay
+outputs, the top places 45,213 cells, 4,130 of them hold buffers and delay
 cells, with no buffer kept from the setup repair on the global routes, and the
-block 87,047 against about 104,000 planned (run *release 1.1*). Neither level
+block 87,053 against about 104,000 planned (run *release 1.1*). Neither level
 is padded or cut.
 
 The specification's limits give the planned sizes as 44,000 cells for the

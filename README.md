@@ -19,21 +19,22 @@ matches release 1.0.1's; `doc/images/suni_ibc_final.png` shows the routed top of
 
 ## Release 1.1
 
-Release 1.1 is commit 4e8f4d7, the files that built its layout; the figures that its run recorded
-in `runs/signoff.csv` came in at commit 696f15f, which changes only `runs/`. A checkout of 4e8f4d7
-builds the same layout, and its sign-off's record check reads that file from 696f15f on. It
+Release 1.1 is commit c9f5c3d, the files that built its layout; the figures that its run recorded
+in `runs/signoff.csv` came in at commit 482a884, which changes only `runs/`. A checkout of c9f5c3d
+builds the same layout, and its sign-off's record check reads that file from 482a884 on. Release 1.1
+was first cut at commit 4e8f4d7 (run release 1.1 first cut), whose flat setup missed the
+release's target; run suni_ibc flat setup found the cause and met it with more setup kept in hand
+at the routed repair, and the release was cut again with that one change to its scripts. It
 recovers area and power at the top: the RTL, the bench, the SRAM
 and clock-gate models, the specification's limits and the partition's layout are those of release
 1.0.1 (the partition's final DEF, netlist and abstract are byte for byte release 1.0.1's). Run
 release 1.1 (in `runs/`) built both levels from a clean checkout and an empty build folder with
-`make signoff`, then ran each level's sign-off with `--release` and `make handoff`.
+`make signoff`, which also runs the project's own checks and `make handoff`, then ran each
+level's sign-off with `--release`.
 
 - `ibc_window` (the partition): **SIGNOFF PASS** in `make signoff` and with `--release`.
-- `suni_ibc` (the top): **SIGNOFF PASS** with `--release`. Its plain sign-off inside `make
-  signoff` stopped with errors in five checks when the disk filled with the trials' build folders;
-  after these were removed, a run with `--record` and `--only` on the checks that hold recorded
-  figures wrote the top's rows of `runs/signoff.csv`, and the whole sign-off with `--release`
-  passed on the same build, its record check included.
+- `suni_ibc` (the top): **SIGNOFF PASS** in `make signoff` (with `--record`, which wrote the
+  figures of `runs/signoff.csv`) and with `--release`.
 - The project's own checks pass: flat timing, the netlist simulations and their faults, the clamp
   check, the engine-port register check, the drop at 1.25 times the power, and the hand-off with
   every view read back (53 files).
@@ -41,7 +42,7 @@ release 1.1 (in `runs/`) built both levels from a clean checkout and an empty bu
 So release 1.1 is **signed off** at both levels.
 
 What release 1.1 changed, all in the top's layout scripts and constraints (run suni_ibc area
-recovery causes, then run suni_ibc area recovery trials):
+recovery causes, then runs suni_ibc area recovery trials and suni_ibc flat setup):
 
 - The layout's estimates follow the extraction rules, which the routed repair and the sign-off
   read, so the tree is built and the global routes are judged on wires priced as they will be
@@ -58,31 +59,35 @@ recovery causes, then run suni_ibc area recovery trials):
   routed repair sizes a late port register's leaf in place of taking it out, and takes back any
   change that grows a register's clock slew.
 - The top's layout runs on a fixed 4 threads, the count its trials were judged on.
+- The routed repair keeps 30 ps of setup in hand in place of 20, which covers the gap between its
+  own timing and flat timing on the top's input paths (run suni_ibc flat setup).
 
 | figure | release 1.0 | release 1.1 | release 1.1 target |
 |---|---|---|---|
-| top placed cells | 56,484 | 45,207 | at most 46,000 |
-| hold buffers and delay cells | 10,886 | 4,127 | at most 5,000 |
+| top placed cells | 56,484 | 45,213 | at most 46,000 |
+| hold buffers and delay cells | 10,886 | 4,130 | at most 5,000 |
 | setup buffers kept on the global routes | 6,214 | 0 | none on paths that meet |
 | clock insertion delay at SS (mean register arrival) | 516 ps | 387 ps | below 516 ps |
-| clock skew at SS | 58 ps | 58.7 ps | below 58 ps: **missed** |
-| port skew at SS | 32.6 ps | 38.2 ps (limit 50) | at most 32.6 ps: **missed** |
+| clock skew at SS | 58 ps | 58.8 ps | below 58 ps: **missed** |
+| port skew at SS | 32.6 ps | 38.4 ps (limit 50) | at most 32.6 ps: **missed** |
 | top power, full-rate workload | 278.8 mW | 277.6 mW (the top's own cells 24.1 to 22.9 mW) | below 278.8 mW |
-| top setup / hold | +13.9 / +10.7 ps | +24.1 / +11.1 ps | no worse |
-| flat setup / hold | +20.1 / +11.1 ps | +17.6 / +11.6 ps | no worse: setup **missed** |
+| top setup / hold | +13.9 / +10.7 ps | +29.1 / +11.0 ps | no worse |
+| flat setup / hold | +20.1 / +11.1 ps | +21.5 / +11.6 ps (first cut +17.6 / +11.6 ps) | no worse |
 | static drop VDD / VDD_IBC / VSS | 0.53% / 1.55% / 0.65% | 1.24% / 1.55% / 0.92% (limit 2.1%) | within the limits |
 | SLVT share at the top | 13.0% | 7.4% | at most 25% |
 
-Three targets are missed and stay open. The skew and the port skew kept their best figures after
-four attempts each (run suni_ibc area recovery trials, section Targets that the trials missed):
-the skew is set by a dozen registers of engine 2's read unit behind one clock gate whose branch
-runs across the engine, the port skew by two port registers on one leaf that the routed repair
-could not bring nearer the mean without breaking the clock slew limit. Both stay within the
-sign-off's limits. Flat setup is 2.5 ps worse than release 1.0's, on a path of the top alone
-(`axi_bvalid` to an outstanding-count register of the AXI master, which the top's own sign-off
-reads at +24.1 ps or more); it was measured only on the release run and not yet worked on. The
-VDD and VSS drops rose with the new tree and stay within their limits (run release 1.1). Every
-check that passed in release 1.0 passes, and the pending list is still empty.
+Two targets are missed and stay open. The skew and the port skew kept their best figures after
+four attempts each (run suni_ibc area recovery trials, section Targets that the trials missed;
+58.7 and 38.2 ps in the first cut, 0.1 and 0.2 ps better than the release, a difference not
+traced): the skew is set by a dozen registers of engine 2's read unit behind one clock gate whose
+branch runs across the engine, the port skew by two port registers on one leaf that the routed
+repair could not bring nearer the mean without breaking the clock slew limit. Both stay within
+the sign-off's limits. Flat setup, which the first cut missed by 2.5 ps on `axi_bvalid` into the
+AXI master's outstanding-write count, is met: flat timing reads the top's input paths up to about
+6 ps lower than the sign-off, and the routed repair now keeps enough setup in hand to cover that
+(run suni_ibc flat setup; a trial with useful skew on those registers was worse and was
+dropped). The VDD and VSS drops rose with the new tree and stay within their limits (run release
+1.1). Every check that passed in release 1.0 passes, and the pending list is still empty.
 
 Release 1.0 is commit bc8c41f (run release 1.0). Its commit still builds: a clean checkout of it
 with an empty build folder was rebuilt in run release 1.0.1 (section Release 1.0 rebuilt) to the
@@ -149,11 +154,11 @@ drop from 2.33% to 1.55% (run suni_ibc partition straps).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup at SS 0.63 V 100 C | 1.0 GHz | partition +160.2 ps; top +24.1 ps; flat +17.6 ps | release 1.1 |
-| hold at FF | met | partition +12.5 ps; top +11.1 ps; flat +11.6 ps | as above |
+| core clock, setup at SS 0.63 V 100 C | 1.0 GHz | partition +160.2 ps; top +29.1 ps; flat +21.5 ps | release 1.1 |
+| hold at FF | met | partition +12.5 ps; top +11.0 ps; flat +11.6 ps | as above |
 | AHB-Lite clock, scan shift | 400 MHz asynchronous; 100 MHz | every mode constrained; shift passes at both levels | as above |
 | uncertainty | 30 ps setup, 8 ps hold | in the constraints; sign-off `sdc` passes at both levels | as above |
-| port budgets | engines 400 ps, AXI 500 ps, AHB 1.1 ns | in the constraints; port skew 38.2 ps of 50 at the top | as above |
+| port budgets | engines 400 ps, AXI 500 ps, AHB 1.1 ns | in the constraints; port skew 38.4 ps of 50 at the top | as above |
 | modes | func, func_off, shift | both levels pass timing, slew and the clock checks in every mode | as above |
 | SLVT share | at most 25% of cells | partition 0.0%; top 7.4% | release 1.1, own script on the final netlists |
 | partition utilization | 53% | 52.96% | release 1.1, own script on the final DEF |
@@ -164,7 +169,7 @@ drop from 2.33% to 1.55% (run suni_ibc partition straps).
 | read interval | at most 3.0 cycles | 3.000 | release 1.1, bench workload run |
 | write interval | at most 6.0 cycles | 6.000 | release 1.1, bench workload run |
 | read latency | at most 10 cycles | 10 | release 1.1, every bench run |
-| cells | about 22,000 a partition, 16,000 top, 104,000 placed | partition 7,391 synthesized, 10,460 placed; top 27,863 synthesized, 45,207 placed; 87,047 placed in all | release 1.1 |
+| cells | about 22,000 a partition, 16,000 top, 104,000 placed | partition 7,391 synthesized, 10,460 placed; top 27,863 synthesized, 45,213 placed; 87,053 placed in all | release 1.1 |
 | SRAM macros | 50 | 48 `fakeram_256x64` in the partitions, 2 `fakeram_256x128` at the top | |
 | scan | full scan, chains of about 1,200 flops | partition 4 chains of 801 to 803; top 8 `clk` chains of 1,140, one of 1,136 and one `hclk` chain of 101 | release 1.1, netlist simulations on the final netlists |
 | isolation clamps | one AND gate at every partition output pin | 1,564 clamps, each at most 3.443 um from its pin, nothing else on the pin's net | release 1.1, own clamp check on the final DEF |
@@ -179,7 +184,7 @@ The cell counts miss the plan in both directions. The partition is about a third
 size even at the largest accepted write buffer depth (10), because its read path is narrow and
 clock gating replaced the hold multiplexers. The top is larger than its plan, because the
 outbound buffer keeps four 256-bit beat registers an engine, and because the tree, the ports and
-the repairs add 17,344 cells to its 27,863 synthesized ones, 4,127 hold buffers and delay cells
+the repairs add 17,350 cells to its 27,863 synthesized ones, 4,130 hold buffers and delay cells
 among them (run release 1.1; 28,621 with 10,886 hold buffers and 6,214 buffers of the setup
 repair on the global routes in release 1.0). Neither is padded or cut. The specification's limits give the planned
 sizes as 44,000 and 32,000 cells, twice the estimates, and the size check allows 1.5 times
@@ -207,9 +212,9 @@ Closed:
   inputs. The constraints set no slew limit on clock paths, so no clock-pin slew check of our own
   is owed; the sign-off's own clock slew check passes at both levels.
 
-Open: nothing in `signoff/pending`. Of release 1.1's own targets three are missed: the top's clock
-skew (58.7 ps against below 58), its port skew (38.2 ps against 32.6) and flat setup (+17.6 ps
-against +20.1), each within the specification's limits (section Release 1.1). The west band's
+Open: nothing in `signoff/pending`. Of release 1.1's own targets two are missed: the top's clock
+skew (58.8 ps against below 58) and its port skew (38.4 ps against 32.6), each within the
+specification's limits (section Release 1.1). The west band's
 overflow on the global routes (about 1,400 gcells at the first route, 1,736 edges in release 1.0),
 which the detailed router clears, is not removed either: it needs a wider band or routes over
 partition 0 on M7. The integration notes list what the block leaves to the chip
