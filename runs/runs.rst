@@ -515,3 +515,12 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - P: congestion total 1,964 at the first global route; Q unchanged (1,838)
      - 0 (routed repair) in both
      - P (useful skew on the outstanding-write count) dropped: 46,489 placed cells; Q (30 ps of setup in hand at the routed repair) taken: 45,213 placed cells, 4,130 hold cells
+   * - release 1.1
+     - c9f5c3d
+     - make signoff from an empty build folder (own checks and hand-off included), both sign-offs with --release
+     - +29.1 (top), +160.2 (partition); flat +21.5
+     - 0
+     - +11.0 (top), +12.5 (partition); flat +11.6
+     - as the first cut (congestion total 1,838 at the first global route)
+     - 0 at both levels
+     - partition and top SIGNOFF PASS in make signoff and with --release; 45,213 top cells placed, 4,130 hold cells, insertion delay 387 ps, skew 58.8 ps, port skew 38.4 ps, 277.6 mW; top DEF equal to trial Q's, partition equal to the first cut's
