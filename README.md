@@ -76,15 +76,15 @@ recovery causes, then runs suni_ibc area recovery trials and suni_ibc flat setup
 | static drop VDD / VDD_IBC / VSS | 0.53% / 1.55% / 0.65% | 1.24% / 1.55% / 0.92% (limit 2.1%) | within the limits |
 | SLVT share at the top | 13.0% | 7.4% | at most 25% |
 
-Two targets are missed and stay open. The skew and the port skew kept their best figures after
-four attempts each (run suni_ibc area recovery trials, section Targets that the trials missed;
-58.7 and 38.2 ps in the first cut, 0.1 and 0.2 ps better than the release, a difference not
-traced): the skew is set by a dozen registers of engine 2's read unit behind one clock gate whose
+Two targets are missed and stay open. The skew and the port skew stayed missed after four
+attempts each (run suni_ibc area recovery trials, section Targets that the trials missed; their
+best figures, 58.7 and 38.2 ps, came in the first cut, and the release reads 0.1 and 0.2 ps more,
+a difference not traced): the skew is set by a dozen registers of engine 2's read unit behind one clock gate whose
 branch runs across the engine, the port skew by two port registers on one leaf that the routed
 repair could not bring nearer the mean without breaking the clock slew limit. Both stay within
 the sign-off's limits. Flat setup, which the first cut missed by 2.5 ps on `axi_bvalid` into the
-AXI master's outstanding-write count, is met: flat timing reads the top's input paths up to about
-6 ps lower than the sign-off, and the routed repair now keeps enough setup in hand to cover that
+AXI master's outstanding-write count, is met: flat timing reads the top's input paths lower than the
+sign-off (+17.6 against +24.1 ps at the worst in the first cut), and the routed repair now keeps enough setup in hand to cover that
 (run suni_ibc flat setup; a trial with useful skew on those registers was worse and was
 dropped). The VDD and VSS drops rose with the new tree and stay within their limits (run release
 1.1). Every check that passed in release 1.0 passes, and the pending list is still empty.
