@@ -21,6 +21,9 @@ module ibc_control (
   output logic       port_on,
   output logic [3:0] part_rst_n,
   output logic [3:0] health,
+  output logic       part_clock_enable,
+  output logic       part_clocked,
+  output logic       drain_enable,
   output logic       idle_core,
 
   // Picture geometry
@@ -54,7 +57,31 @@ module ibc_control (
     part_rst_n <= {4{rst_n && !power_restart}};
   end
 
-  assign health = part_rst_n & {4{power_clock_enable}};
+  // Partition clocks
+  // The clock gates stop two cycles after the clock enable falls, and drains stop at once, so a drain
+  // that a partition has taken always ends in a wr_done that the top sees before the clock stops. The
+  // top counts a write only when the partition's clock takes it, and a wr_done only in the cycle after
+  // a gated edge, because a stopped partition holds its last wr_done.
+  logic [1:0] clock_enable_history;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clock_enable_history <= 2'b11;
+    end else begin
+      clock_enable_history <= {clock_enable_history[0], power_clock_enable};
+    end
+  end
+
+  assign part_clock_enable = power_clock_enable || (clock_enable_history != 2'b00);
+
+  always_ff @(posedge clk) begin
+    part_clocked <= part_clock_enable;
+  end
+
+  // Drains stop while the clamp is set too, because the clamp would hide their wr_done.
+  assign drain_enable = power_clock_enable && !power_clamp;
+
+  assign health = part_rst_n & {4{drain_enable}};
 
   // Idle
   always_ff @(posedge clk) begin

@@ -2,7 +2,8 @@
 // A three-phase rotation, common to all partitions, gives phase 0 to drains, phase 1 to own reads and
 // phase 2 to the reads of the row below. Each engine has a delay line as long as the partition pipeline,
 // which makes its response valid whatever the partition does, and selects the own or the upper partition
-// into the engine output register. A partition that was reset or stopped on the way gives an error.
+// into the engine output register. A partition that was reset, stopped or clamped on the way gives an
+// error. Drains stop while a partition is clamped or its clock is stopped.
 
 module ibc_crossbar
   import ibc_pkg::*;
@@ -17,6 +18,7 @@ module ibc_crossbar
   input  logic [3:0][WINDOW_X_WIDTH-1:0]      slot_x,
   input  logic [3:0][WINDOW_Y_WIDTH-1:0]      slot_y,
   input  logic [3:0]                          drain_block,
+  input  logic                                drain_enable,
   output logic                                next_own_phase,
   output logic                                next_nbr_phase,
 
@@ -63,7 +65,7 @@ module ibc_crossbar
     if (!rst_n) begin
       part_wr_drain <= 4'd0;
     end else begin
-      part_wr_drain <= {4{phase[2]}} & ~drain_block;
+      part_wr_drain <= {4{phase[2] && drain_enable}} & ~drain_block;
     end
   end
 
@@ -133,8 +135,11 @@ module ibc_crossbar
     assign rsp_valid[e] = response_valid;
     assign rsp_err[e] = response_error;
 
+    // The data register has no reset of its own. The selects are qualified with the reset, because they
+    // clear only at the end of the first reset cycle and would load a dropped read's data.
     always_ff @(posedge clk) begin
-      rsp_data[e] <= (own_rsp_data[e] & {BLOCK_WIDTH{select_own}}) | (nbr_rsp_data[ABOVE] & {BLOCK_WIDTH{select_nbr}});
+      rsp_data[e] <= (own_rsp_data[e] & {BLOCK_WIDTH{select_own && rst_n}})
+                   | (nbr_rsp_data[ABOVE] & {BLOCK_WIDTH{select_nbr && rst_n}});
     end
 
     assign line_busy[e] = (line_valid != 3'd0) || due || response_valid;

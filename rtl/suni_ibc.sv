@@ -305,14 +305,19 @@ module suni_ibc
 
   // Clamp enables
   // Each partition's clamps take a local copy of the clamp bit, so the one register does not fan out
-  // to some 1,600 gates across the die in one cycle. The bit only changes with the block idle.
+  // to some 1,600 gates across the die in one cycle. The copies set three cycles after the bit and
+  // clear one cycle after it. Drains stop with the bit, and the last drain's wr_done comes two cycles
+  // later, so the clamps never hide a wr_done.
+  logic [1:0] clamp_history;
   logic [3:0] clamp_copy;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      clamp_history <= 2'b11;
       clamp_copy <= '1;
     end else begin
-      clamp_copy <= {4{power_clamp}};
+      clamp_history <= {clamp_history[0], power_clamp};
+      clamp_copy <= {4{power_clamp && (clamp_history == 2'b11)}};
     end
   end
 
@@ -320,6 +325,9 @@ module suni_ibc
   logic        port_on;
   logic [3:0]  part_rst_n;
   logic [3:0]  health;
+  logic        part_clock_enable;
+  logic        part_clocked;
+  logic        drain_enable;
   logic [12:0] width_px;
   logic [12:0] height_px;
   logic [6:0]  ctu_columns;
@@ -348,6 +356,9 @@ module suni_ibc
     .port_on            (port_on),
     .part_rst_n         (part_rst_n),
     .health             (health),
+    .part_clock_enable  (part_clock_enable),
+    .part_clocked       (part_clocked),
+    .drain_enable       (drain_enable),
     .idle_core          (idle_core),
     .width_px           (width_px),
     .height_px          (height_px),
@@ -682,17 +693,17 @@ module suni_ibc
   ibc_progress u_progress0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .part_rst_n     (part_rst_n[0]),
+    .part_rst_n     (part_rst_n[0] || !part_clock_enable),
     .frame_start    (reg_frame_start),
     .last_row       (last_row),
-    .port_valid     (port_valid[0]),
+    .port_valid     (port_valid[0] && part_clock_enable),
     .port_opens     (port_opens[0]),
     .port_slot      (port_slot[0]),
     .port_row       (port_row[0]),
     .port_ctu       (port_ctu[0]),
     .port_z         (port_z[0]),
     .next_slot      (next_slot[0]),
-    .wr_done        (wr_done[0]),
+    .wr_done        (wr_done[0] && part_clocked),
     .below_done     (expected_done[1]),
     .below_row      (expected_row[1]),
     .below_ctu      (expected_ctu[1]),
@@ -714,17 +725,17 @@ module suni_ibc
   ibc_progress u_progress1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .part_rst_n     (part_rst_n[1]),
+    .part_rst_n     (part_rst_n[1] || !part_clock_enable),
     .frame_start    (reg_frame_start),
     .last_row       (last_row),
-    .port_valid     (port_valid[1]),
+    .port_valid     (port_valid[1] && part_clock_enable),
     .port_opens     (port_opens[1]),
     .port_slot      (port_slot[1]),
     .port_row       (port_row[1]),
     .port_ctu       (port_ctu[1]),
     .port_z         (port_z[1]),
     .next_slot      (next_slot[1]),
-    .wr_done        (wr_done[1]),
+    .wr_done        (wr_done[1] && part_clocked),
     .below_done     (expected_done[2]),
     .below_row      (expected_row[2]),
     .below_ctu      (expected_ctu[2]),
@@ -746,17 +757,17 @@ module suni_ibc
   ibc_progress u_progress2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .part_rst_n     (part_rst_n[2]),
+    .part_rst_n     (part_rst_n[2] || !part_clock_enable),
     .frame_start    (reg_frame_start),
     .last_row       (last_row),
-    .port_valid     (port_valid[2]),
+    .port_valid     (port_valid[2] && part_clock_enable),
     .port_opens     (port_opens[2]),
     .port_slot      (port_slot[2]),
     .port_row       (port_row[2]),
     .port_ctu       (port_ctu[2]),
     .port_z         (port_z[2]),
     .next_slot      (next_slot[2]),
-    .wr_done        (wr_done[2]),
+    .wr_done        (wr_done[2] && part_clocked),
     .below_done     (expected_done[3]),
     .below_row      (expected_row[3]),
     .below_ctu      (expected_ctu[3]),
@@ -780,17 +791,17 @@ module suni_ibc
   ) u_progress3 (
     .clk            (clk),
     .rst_n          (core_rst_n),
-    .part_rst_n     (part_rst_n[3]),
+    .part_rst_n     (part_rst_n[3] || !part_clock_enable),
     .frame_start    (reg_frame_start),
     .last_row       (last_row),
-    .port_valid     (port_valid[3]),
+    .port_valid     (port_valid[3] && part_clock_enable),
     .port_opens     (port_opens[3]),
     .port_slot      (port_slot[3]),
     .port_row       (port_row[3]),
     .port_ctu       (port_ctu[3]),
     .port_z         (port_z[3]),
     .next_slot      (next_slot[3]),
-    .wr_done        (wr_done[3]),
+    .wr_done        (wr_done[3] && part_clocked),
     .below_done     (expected_done[0]),
     .below_row      (expected_row[0]),
     .below_ctu      (expected_ctu[0]),
@@ -831,6 +842,7 @@ module suni_ibc
     .slot_x         (slot_x),
     .slot_y         (slot_y),
     .drain_block    (drain_block),
+    .drain_enable   (drain_enable),
     .next_own_phase (next_own_phase),
     .next_nbr_phase (next_nbr_phase),
     .part_own_valid (part_own_valid),
@@ -864,7 +876,7 @@ module suni_ibc
 
   ibc_clock_gate u_clock_gate0 (
     .clk       (clk),
-    .enable    (power_clock_enable),
+    .enable    (part_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (part_clk[0])
   );
@@ -912,7 +924,7 @@ module suni_ibc
 
   ibc_clock_gate u_clock_gate1 (
     .clk       (clk),
-    .enable    (power_clock_enable),
+    .enable    (part_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (part_clk[1])
   );
@@ -960,7 +972,7 @@ module suni_ibc
 
   ibc_clock_gate u_clock_gate2 (
     .clk       (clk),
-    .enable    (power_clock_enable),
+    .enable    (part_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (part_clk[2])
   );
@@ -1008,7 +1020,7 @@ module suni_ibc
 
   ibc_clock_gate u_clock_gate3 (
     .clk       (clk),
-    .enable    (power_clock_enable),
+    .enable    (part_clock_enable),
     .scan_en   (scan_en),
     .gated_clk (part_clk[3])
   );
@@ -1111,7 +1123,7 @@ module suni_ibc
                                                       && !$past(tag_change[p], 7) && !$past(tag_change[p], 8));
 
     old_tag_reads_first: assert property (@(posedge clk) disable iff (core_rst_n !== 1'b1 || part_rst_n[p] !== 1'b1)
-                                          wr_done[p] |-> !$past(tag_change[p], 3) && !$past(tag_change[p], 4)
+                                          wr_done[p] && part_clocked |-> !$past(tag_change[p], 3) && !$past(tag_change[p], 4)
                                                          && !$past(tag_change[p], 5) && !$past(tag_change[p], 6)
                                                          && !$past(tag_change[p], 7));
   end
