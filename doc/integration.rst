@@ -714,7 +714,8 @@ while POWER.restart is set.
      - returns every register and all of ``clk``'s domain to reset and
        restarts the partitions. Reads in flight are dropped, writes not yet
        committed are lost, and an AXI burst in progress is abandoned. The AHB
-       port answers ERROR until about five ``hclk`` cycles after the pin rises
+       port answers ERROR for a few ``hclk`` cycles after the pin rises
+       (*suni-ibc interface*, section AHB-Lite port)
    * - ``hresetn``
      - 8 ``hclk`` cycles, both clocks running
      - returns the AHB slave and its half of the bridge to idle. A register

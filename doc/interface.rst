@@ -299,14 +299,18 @@ Until the engine's last block of the frame, the outbound packer spaces the
 writes further. With a write accepted in cycle t, the next write is accepted
 in t+6 at the earliest if the first was at the expected position, which is the
 engine's full rate, and in t+4 at the earliest if it was discarded. A faster
-burst is held. While no write is presented, ``wr_ready`` is high at most one
-cycle in three, so a write can wait up to two cycles for it even when nothing
-holds the port.
+burst is held. A write presented by t+6 after a match is accepted in t+6 unless
+a condition below holds it. The outbound buffer's port can also delay it by up
+to three cycles, while the port is busy with other engines' beats or with a
+backlog left by AXI back-pressure. While no write is presented, ``wr_ready`` is
+high at most one cycle in three, so a write presented later can wait up to two
+cycles for it.
 
 An engine writes its blocks strictly in order: its rows in turn, the CTUs of a
 row from left to right, and the blocks of a CTU in z-scan order, leaving out
 every block outside the picture. The port keeps the position it expects next,
-which starts at (row N, CTU 0, z 0) at each frame start. An accepted write at
+which starts at (row N, CTU 0, z 0) at each frame start. An engine whose first
+row N is not below H is after its last block from the frame start. An accepted write at
 the expected position is stored in partition N's window and copied to the
 frame store. An accepted write at any other position, or after the engine's
 last block of the frame, is discarded, sets STATUS.write_error bit N and is
@@ -324,8 +328,9 @@ expected block is 176, because blocks 168 to 175 lie below line 1080.
 * partition N's write buffer has room;
 * engine N's outbound packer can take the block, which it signals for one
   cycle at a time, at most once in three cycles and with the spacing above;
-* the expected position is not being stepped over blocks outside the picture,
-  which can take a few cycles;
+* the expected position is not being stepped over blocks outside the picture.
+  The step takes a cycle for each aligned square of such blocks, at most nine,
+  so after a write accepted in t it delays the next one to t+12 at the latest;
 * no write was accepted in the previous cycle;
 * if the next expected block opens a CTU (z = 0), that CTU's slot is not held
   for the row below (the eviction hold, *suni-ibc specification*, section
@@ -491,9 +496,12 @@ Where requests meet
        opening write reaches the SRAMs only after every such read. A read
        accepted from t+5 on gets ``rsp_err`` = 1
    * - a write that opens a CTU whose slot is still needed by the row below
-     - ``wr_ready`` stays low until a few cycles after the row below has
-       written the first block of the next CTU (eviction hold). Reads
-       continue meanwhile
+     - ``wr_ready`` stays low until the row below has written the first block
+       of the next CTU (eviction hold). The held write is accepted 5 to 7
+       cycles after that write's handshake, unless another condition holds
+       it. Reads continue meanwhile. The engine of the row below must start
+       CTU c once the row above has finished CTU c+2. An engine that waits
+       for more deadlocks against this hold
    * - writes of different engines
      - independent. Each goes to its own partition, and their copies to the
        frame store may leave in any order
@@ -603,7 +611,8 @@ number of wait states is not fixed, since it depends on two synchronizers, and
 a bench must not rely on it. A write completes only after the register has
 been written, so a following read returns the new value. ``ahb_hrdata`` is
 valid in the cycle in which a read completes with OKAY and holds that value
-until the next read completes.
+until the next read completes with OKAY. An ERROR response leaves it
+unchanged, and ``hresetn`` clears it to 0.
 
 An ERROR response takes the usual two cycles (``ahb_hresp`` high with
 ``ahb_hreadyout`` low, then both high). These transfers get ERROR:
@@ -611,8 +620,8 @@ An ERROR response takes the usual two cycles (``ahb_hresp`` high with
 * a transfer with ``ahb_hsize`` other than 0b010 or with ``ahb_haddr[1:0]``
   not 0, which has no effect;
 * every transfer while the core (``clk``'s domain) is in reset, and until the
-  end of that reset has crossed to ``hclk``'s side, up to about five ``hclk``
-  cycles after ``rst_n`` rises;
+  end of that reset has crossed to ``hclk``'s side, until at most five
+  ``hclk`` cycles after ``rst_n`` rises;
 * a transfer in progress when the core reset begins, whose write may or may
   not have taken effect before the reset cleared it. A read whose data had
   already crossed to ``hclk``'s side when the reset began completes with OKAY
@@ -780,8 +789,9 @@ nothing.
 
 A frame start may be given only while STATUS.idle is 1. It sets every engine's
 expected position to (row N, CTU 0, z 0), clears the PROGRESS valid bits and
-empties every partition's list of CTUs, so that reads wait on the new frame's
-writes. PIC_SIZE and FRAME_BASE take effect as soon as they are written, so
+leaves their row, ctu and z fields unchanged until the frame's first commit,
+and empties every partition's list of CTUs, so that reads wait on the new
+frame's writes. PIC_SIZE and FRAME_BASE take effect as soon as they are written, so
 software changes them only between frames.
 
 Clearing CTRL.enable disables the block:
@@ -885,10 +895,11 @@ this state. Their responses, ``wr_done`` and scan outputs pass the clamps, and
 while the restart is held the top also ignores their responses and
 ``wr_done`` and keeps its own state for them in reset. The engine ports are not
 ready, ``rsp_valid``, ``rsp_err`` and ``rsp_data`` are 0, the AXI master is idle
-with ``bready`` at 1 after the reset, and the AHB port answers ERROR until about
-five ``hclk`` cycles after ``rst_n`` rises and then works normally. This relies
-on ``test_mode`` being 0, because ``test_mode`` opens the clamps whatever POWER
-holds and would pass the partitions' scan outputs to ``scan_out``.
+with ``bready`` at 1 after the reset, and the AHB port answers ERROR for a few
+``hclk`` cycles after ``rst_n`` rises (`AHB-Lite port`_) and then works
+normally. This relies on ``test_mode`` being 0, because ``test_mode`` opens the
+clamps whatever POWER holds and would pass the partitions' scan outputs to
+``scan_out``.
 
 The block has no rail-good input, so after every core reset software must learn
 from the chip's power controller whether VDD_IBC is up. If it is off, software
@@ -956,8 +967,8 @@ which ``rst_n`` falls and in the next.
      - unaffected
      - unaffected
    * - AHB
-     - ERROR for every transfer, and until about five ``hclk`` cycles after
-       ``rst_n`` rises
+     - ERROR for every transfer, and for a few ``hclk`` cycles after
+       ``rst_n`` rises (`AHB-Lite port`_)
      - ``ahb_hreadyout`` 1, ``ahb_hresp`` 0. A transfer in progress ends
        with OKAY and may or may not have taken effect. A transfer started
        just after ``hresetn`` rises waits, then completes normally

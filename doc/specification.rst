@@ -707,7 +707,9 @@ never left without room for good. For a write accepted in cycle t, whose
 position is decided in t+1, the packer can signal room again in t+3 after a
 discard and in t+5 after a match, and the port takes the next write from t+4
 or t+6. An engine writing at its full rate of one block every six cycles is
-therefore not held. A faster burst of writes is held at the port. After the
+therefore taken at that rate, except that the outbound buffer's port can delay
+a write by up to three cycles (*suni-ibc interface*, section Engine write
+port). A faster burst of writes is held at the port. After the
 engine's last block of the frame the packer no longer counts, and the port
 takes the writes that it discards at most one every two cycles (*suni-ibc
 interface*, section Engine write port). With the AXI slave stalled
