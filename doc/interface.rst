@@ -529,10 +529,14 @@ Where requests meet
        data
    * - POWER.clamp, POWER.restart or POWER.clock_enable changed while the
        block is enabled, other than as in `Power sequence`_
-     - all engine ports go not ready. Reads in flight to a clamped or
-       restarted partition get ``rsp_err``. That partition's window, credits
-       and the progress of its rows are not defined until the block has been
-       disabled, made idle and given a frame start
+     - all engine ports go not ready. Reads in flight to a clamped, stopped
+       or restarted partition get ``rsp_err``. That partition's window,
+       credits and the progress of its rows are not defined until the block
+       has been disabled, made idle and given a frame start. To recover,
+       software writes CTRL = 0, then POWER = 0b100, reads STATUS until idle
+       is 1 and writes CTRL = 0x3. A clamped or stopped partition's write
+       buffer is not drained, so idle rises only after POWER = 0b100 has been
+       written back
    * - a status bit set by hardware in the cycle that software clears it
      - the bit stays set
    * - a PROGRESS read while writes commit

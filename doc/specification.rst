@@ -815,6 +815,17 @@ enable from the clamp and restart bits, which held the restart with the clock
 stopped and let random ``wr_done`` and response pulses through when the clamps
 opened.
 
+The top's bookkeeping of a partition (credits, position queue, tags) must stay
+in step with the partition whatever POWER holds, because a frame start resets
+neither. So the top stops draining a partition while POWER.clamp is set or
+POWER.clock_enable is clear, and the last drain's ``wr_done`` still reaches it:
+the clamps read a copy of the clamp bit that sets three cycles after it (and
+clears one cycle after it), and the clock gates stop two cycles after the clock
+enable clears (and start at once). A stopped partition holds its last
+``wr_done``, so the top counts a ``wr_done`` only in the cycle after a gated
+edge, a write only when the partition's clock takes it, and a restart only when
+the partition's clock takes it.
+
 Power-down is disable, wait for idle, clamp, restart, clock off, rail off.
 Power-up is rail on, clock on, restart held for its minimum length, restart
 off, clamps off, enable, frame start. The register steps are in
@@ -1496,10 +1507,12 @@ contents and the engine and AXI traffic included, carries on unchanged.
 Partition restart alone
 -----------------------
 
-While POWER.restart is 1, the partition's control flops are reset (its write
-buffer is emptied and its read pipeline cleared) and the top resets its state
-for that partition (credits to full, drain hold, the partition's tags invalid,
-the queue of positions awaiting ``wr_done``). The SRAM contents are not reset.
+While POWER.restart is 1 and the partition's clock runs, the partition's
+control flops are reset (its write buffer is emptied and its read pipeline
+cleared) and the top resets its state for that partition (credits to full,
+drain hold, the partition's tags invalid, the queue of positions awaiting
+``wr_done``). With the clock stopped neither is reset. The SRAM contents are
+not reset.
 All engine ports are not ready. Reads to that partition in flight are answered
 at their normal time with ``rsp_err`` and zero data. Used outside the power
 sequence, while the block is enabled, a restart leaves that partition's window
