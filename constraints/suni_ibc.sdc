@@ -39,10 +39,22 @@ if {$mode eq "shift"} {
 }
 
 # Partitions off
-# The clamp enable register is held set, as software leaves it before the rail drops, so the
-# partition outputs reach the top only as zeros and their paths end at the clamps.
+# POWER.clamp is held set, as software leaves it before the rail drops, and so are the four
+# clamp_copy registers that the clamps read, since a case analysis does not pass a register. The
+# partition outputs then reach the top only as zeros and their paths end at the clamps. The flops
+# keep the bit's polarity, so an inverting output (QN) is held at 0.
 if {$mode eq "func_off"} {
-  set_case_analysis 0 [get_pins -of_objects [get_cells u_regs?power_clamp*] -filter "direction == output"]
+  set clamp_copies [get_cells -quiet clamp_copy*]
+  if {[llength $clamp_copies] != 4} {
+    error "suni_ibc.sdc: func_off needs the 4 clamp_copy registers, found [llength $clamp_copies]"
+  }
+  foreach pin [get_pins -of_objects [concat [get_cells u_regs?power_clamp*] $clamp_copies] -filter "direction == output"] {
+    switch [get_property $pin lib_pin_name] {
+      QN {set_case_analysis 0 $pin}
+      Q {set_case_analysis 1 $pin}
+      default {error "suni_ibc.sdc: func_off cannot hold [get_full_name $pin], neither Q nor QN"}
+    }
+  }
 }
 
 # Port drivers and loads
