@@ -165,16 +165,85 @@ foreach value [list $setup_wns $hold_wns] {
   }
 }
 
-set verdict [expr {$development ? "DEVELOPMENT" : "PASS"}]
-if {$setup_wns < 0 || $hold_wns < 0} {
-  set verdict FAIL
+# Paths out of the partitions
+# In func_off the partitions are unpowered and every clamp must be held set, so a path out of a
+# partition may only end at the clamp on its pin. Any path that goes on into the top fails the
+# session, unconstrained ones too, since an open clamp can lead to a pin without a constraint. In
+# func the same count must be above zero, or the search missed the pins and a zero in func_off
+# would prove nothing. OpenSTA ends a held clamp's path at the clamp input as an unconstrained
+# endpoint, so unconstrained paths that end on a partition output's own net are counted apart.
+set partition_problem ""
+if {[llength $partitions]} {
+  set partition_outputs [get_pins -of_objects [get_cells $partitions] -filter "direction == output"]
+  if {[llength $partition_outputs] == 0} {
+    give_up "$partitions have no output pins"
+  }
+  set clamp_inputs {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $partition_outputs] -filter "direction == input"] {
+    dict set clamp_inputs [get_full_name $pin] 1
+  }
+
+  set onward {}
+  set examples {}
+  foreach delay {max min} {
+    set slacks {}
+    set stopped 0
+    foreach end [find_timing_paths -through $partition_outputs -path_delay $delay -unconstrained \
+                   -group_path_count 1000000 -endpoint_path_count 1] {
+      set endpoint [get_full_name [get_property $end endpoint]]
+      set slack [get_property $end slack]
+      if {abs($slack) > 1e20 && [dict exists $clamp_inputs $endpoint]} {
+        incr stopped
+        continue
+      }
+      lappend slacks $slack
+      if {[llength $examples] < 10} {
+        lappend examples "$delay [get_full_name [get_property $end startpoint]] -> $endpoint"
+      }
+    }
+    dict set onward $delay [llength $slacks]
+    set worst [lindex [lsort -real $slacks] 0]
+    if {$worst eq ""} {
+      set worst none
+    } elseif {abs($worst) > 1e20} {
+      set worst unconstrained
+    } else {
+      set worst [format "%.1f ps" $worst]
+    }
+    puts "partition outputs, $delay paths: [llength $slacks] go on into the top (worst slack $worst),\
+      $stopped end at the clamp inputs ([llength $partition_outputs] pins)"
+  }
+  foreach example $examples {
+    puts "  into the top: $example"
+  }
+
+  set setup_onward [dict get $onward max]
+  set hold_onward [dict get $onward min]
+  if {$mode eq "func_off" && $setup_onward + $hold_onward > 0} {
+    set partition_problem "[expr {$setup_onward + $hold_onward}] timed paths leave the partitions into the top\
+      (setup $setup_onward, hold $hold_onward), so a clamp is not held"
+  } elseif {$mode eq "func" && ($setup_onward == 0 || $hold_onward == 0)} {
+    set partition_problem "no timed path leaves the partitions into the top in func (setup $setup_onward,\
+      hold $hold_onward), so a zero in func_off would prove nothing"
+  } elseif {$mode eq "func"} {
+    puts "partition outputs: paths reach the top in func, as they must with the partitions on"
+  }
 }
+
+set problems {}
+if {$setup_wns < 0 || $hold_wns < 0} {
+  lappend problems [format "negative slack (setup %.1f ps, hold %.1f ps)" $setup_wns $hold_wns]
+}
+if {$partition_problem ne ""} {
+  lappend problems $partition_problem
+}
+set verdict [expr {[llength $problems] ? "FAIL" : $development ? "DEVELOPMENT" : "PASS"}]
 set line [format "%-10s %-5s %-9s %12.1f %12.1f %12.1f %12.1f  %s" $design $corner $mode \
   $setup_wns $setup_tns $hold_wns $hold_tns $verdict]
 set summary [open $summary_file w]
 puts $summary $line
 close $summary
 puts "FLAT-TIMING $line"
-if {$verdict eq "FAIL"} {
-  give_up [format "negative slack (setup %.1f ps, hold %.1f ps)" $setup_wns $hold_wns]
+if {[llength $problems]} {
+  give_up [join $problems "; "]
 }
