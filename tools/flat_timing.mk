@@ -124,14 +124,20 @@ flat-timing-development:
 # Test of the flat timing script
 # A small top with two copies of a one-register partition passes, and each bad input must fail
 # with its own message: a setup miss, a hold miss, a missing file, a net without parasitics, a
-# cell without a library, a constraint on no clock and a top without parasitics.
+# cell without a library, a constraint on no clock and a top without parasitics. A second top puts
+# an AND clamp behind each partition output, read from a copy of the clamp register. Its func_off
+# passes with the copies held and fails with only the register ahead of them held, and its func
+# fails with the copies held, since no path then leaves the partitions.
 FLAT_CASES ?= $(CURDIR)/tests/cases
 FLAT_TEST_BUILD ?= $(FLAT_BUILD)/test
 FLAT_TEST_LIBERTY ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
-                     $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+                     $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                     $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
 flat_test_settings = FLAT_DESIGN=flat_top FLAT_CORNER=slow FLAT_MODE=func FLAT_LIBERTY="$(FLAT_TEST_LIBERTY)" \
   FLAT_NETLISTS="$(FLAT_CASES)/flat_top.v $(FLAT_CASES)/flat_part.v" FLAT_TOP_SPEF=$(FLAT_CASES)/flat_top.spef \
   FLAT_PARTITIONS="u_part0 u_part1" FLAT_PARTITION_SPEF=$(FLAT_CASES)/flat_part.spef FLAT_SDC=$(FLAT_CASES)/flat.sdc
+flat_clamp_settings = FLAT_DESIGN=flat_clamp_top FLAT_NETLISTS="$(FLAT_CASES)/flat_clamp_top.v $(FLAT_CASES)/flat_part.v" \
+  FLAT_TOP_SPEF=$(FLAT_CASES)/flat_clamp_top.spef
 
 # Arguments: case name, the message that its failure must print (empty for the good case), and the
 # settings that differ from the good case.
@@ -160,4 +166,10 @@ flat-timing-test:
 	  FLAT_NETLISTS="$(FLAT_CASES)/flat_top.v $(FLAT_CASES)/flat_part_unknown_cell.v") \
 	$(call flat_test_case,unknown_clock,constraints,FLAT_SDC=$(FLAT_CASES)/flat_unknown_clock.sdc) \
 	$(call flat_test_case,no_top_parasitics,no parasitics,FLAT_TOP_SPEF=) \
+	$(call flat_test_case,clamp_on,,$(flat_clamp_settings) FLAT_SDC=$(FLAT_CASES)/flat_clamp.sdc) \
+	$(call flat_test_case,clamp_held,,$(flat_clamp_settings) FLAT_MODE=func_off FLAT_SDC=$(FLAT_CASES)/flat_clamp_off.sdc) \
+	$(call flat_test_case,clamp_upstream,leave the partitions into the top,\
+	  $(flat_clamp_settings) FLAT_MODE=func_off FLAT_SDC=$(FLAT_CASES)/flat_clamp_off_upstream.sdc) \
+	$(call flat_test_case,clamp_on_held,no timed path leaves the partitions,\
+	  $(flat_clamp_settings) FLAT_SDC=$(FLAT_CASES)/flat_clamp_off.sdc) \
 	if [ $$wrong = 0 ]; then echo "FLAT TIMING TEST PASS"; else echo "FLAT TIMING TEST FAIL"; exit 1; fi
