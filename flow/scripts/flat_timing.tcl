@@ -197,9 +197,7 @@ if {[llength $partitions]} {
         continue
       }
       lappend slacks $slack
-      if {[llength $examples] < 10} {
-        lappend examples "$delay [get_full_name [get_property $end startpoint]] -> $endpoint"
-      }
+      lappend examples [list $slack "$delay [get_full_name [get_property $end startpoint]] -> $endpoint"]
     }
     dict set onward $delay [llength $slacks]
     set worst [lindex [lsort -real $slacks] 0]
@@ -213,8 +211,9 @@ if {[llength $partitions]} {
     puts "partition outputs, $delay paths: [llength $slacks] go on into the top (worst slack $worst),\
       $stopped end at the clamp inputs ([llength $partition_outputs] pins)"
   }
-  foreach example $examples {
-    puts "  into the top: $example"
+  foreach example [lrange [lsort -real -index 0 $examples] 0 9] {
+    lassign $example slack path
+    puts "  into the top: $path ([expr {abs($slack) > 1e20 ? "unconstrained" : [format "%.1f ps" $slack]}])"
   }
 
   set setup_onward [dict get $onward max]
