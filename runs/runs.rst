@@ -524,3 +524,12 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - as the first cut (congestion total 1,838 at the first global route)
      - 0 at both levels
      - partition and top SIGNOFF PASS in make signoff and with --release; 45,213 top cells placed, 4,130 hold cells, insertion delay 387 ps, skew 58.8 ps, port skew 38.4 ps, 277.6 mW; top DEF equal to trial Q's, partition equal to the first cut's
+   * - suni_ibc func_off clamps
+     - 60c31fa (layout of a41e3dd)
+     - synthesis (OpenROAD, ideal clocks) and the final layout (flat timing), old and new ``func_off`` constraints
+     - flat +21.5 in ``func`` and ``func_off``, as release 1.1
+     - 0
+     - flat +11.6, as release 1.1
+     - not read
+     - not run
+     - ``func_off`` holds the four clamp copies: paths through the 1,564 partition output pins 916 setup and 916 hold with the old constraints, 0 and 0 with the new at both corners; ``func`` keeps 916 and 916
