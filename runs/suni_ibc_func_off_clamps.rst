@@ -134,11 +134,18 @@ The flat summary of the new layout equals run *release 1.1*'s in every mode
 (+21.5 / +34.8 ps at SS, +209.6 / +11.6 ps at FF in ``func`` and ``func_off``), because the worst
 paths of the top, from ``axi_bvalid`` into the outstanding-write count, do not cross a partition.
 
+The sign-off's slack check on the rebuilt layout (``signoff run signoff/suni_ibc.toml -j 4 --only
+slack``) passed 54 of 54 items with setup +29.1 ps and hold +11.0 ps, as in release 1.1, and the
+constraints it wrote for ``func_off`` hold the same five QN pins.
+
 Not checked
 -----------
 
-Neither sign-off was run, and the hand-off was not written again, so its ``func_off``
-constraints of release 1.1 still hold POWER.clamp alone until the next ``make handoff``. The
+No whole sign-off was run, so its constraint, exception and clock checks did not read the change.
+The hand-off was not written again, so its ``func_off`` constraints of release 1.1 still hold
+POWER.clamp alone until the next ``make handoff``. The paths from the top into the partitions'
+input pins (956 setup and 956 hold endpoints on the synthesized top at SS) stay timed in
+``func_off``, which is pessimistic only and was left as it is. The
 change of the copies' D input to POWER.clamp and two earlier samples of it was not in the RTL
 for these runs. The constraints do not reach anything upstream of the copies, so the change
 should need no edit here, as long as the registers keep the name ``clamp_copy`` and stay four.
