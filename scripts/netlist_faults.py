@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Copy of a netlist with one pin tied to 0, for the runs that must fail."""
+"""Copy of a netlist with pins tied to constants, for the runs that must fail."""
 
 import argparse
 import re
 import sys
 
 import scan_chains
-from scan_chains import Design, TraceError, port_root, read_cell_directions, read_netlists, through_repeaters
+from scan_chains import (Design, TraceError, kind_of, port_root, read_cell_directions, read_netlists,
+                         through_repeaters)
 
 
 def tie_pin(text, instance, pin, value="1'b0"):
@@ -62,7 +63,36 @@ def scan_link(design, args):
     return args.top, chains[args.chain].flops[args.flop][1], "SI"
 
 
-FAULTS = {"clamp-test-mode": clamp_test_mode, "clock-gate-enable": clock_gate_enable, "scan-link": scan_link}
+def open_wr_done_clamp(design, args):
+    """The clamp of one partition's wr_done held open, and the top's count of that wr_done not
+    qualified by the partition clock. The top ignores a stopped partition's outputs, so both are
+    needed for an unknown from an unpowered partition to reach an always-on flop."""
+    view = design.view(args.top)
+    partition = view.instances.get(args.instance)
+    if partition is None:
+        raise TraceError(f"{args.top} has no instance {args.instance}")
+    wr_done = view.root(view.pin_net(partition, "wr_done"))
+    loads = []
+    for instance in view.instances.values():
+        pins = design.pins(instance.cell)
+        for pin, net in instance.bits.items():
+            if pins.get(pin, ("", None))[0] == "input" and view.root(net) == wr_done:
+                loads.append((instance, pin))
+    if len(loads) != 1 or kind_of(loads[0][0].cell) != "gate":
+        raise TraceError(f"{args.instance}.wr_done should have its clamp alone as load, has {len(loads)}")
+    clamp, wr_done_pin = loads[0]
+    enable = [pin for pin, (direction, _) in design.pins(clamp.cell).items()
+              if direction == "input" and pin != wr_done_pin]
+    if len(enable) != 1:
+        raise TraceError(f"clamp {clamp.name} ({clamp.cell}) has {len(enable) + 1} inputs, expected 2")
+    qualifier = [name for name in view.instances if "part_clocked" in name]
+    if len(qualifier) != 1 or kind_of(view.instances[qualifier[0]].cell) != "flop":
+        raise TraceError(f"expected one part_clocked flop, found {qualifier}")
+    return [(args.top, clamp.name, enable[0], "1'b1"), (args.top, qualifier[0], "D", "1'b1")]
+
+
+FAULTS = {"clamp-test-mode": clamp_test_mode, "clock-gate-enable": clock_gate_enable, "scan-link": scan_link,
+          "open-wr-done-clamp": open_wr_done_clamp}
 
 
 def main():
@@ -74,22 +104,28 @@ def main():
     parser.add_argument("--partition")
     parser.add_argument("--chain", type=int, default=0)
     parser.add_argument("--flop", type=int, default=10)
+    parser.add_argument("--instance", default="u_window0")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
     try:
         design = Design(read_netlists(args.netlists), read_cell_directions(args.models))
-        module, instance, pin = FAULTS[args.fault](design, args)
+        ties = FAULTS[args.fault](design, args)
+        if isinstance(ties, tuple):
+            ties = [ties + ("1'b0",)]
         with open(args.netlists[-1]) as handle:
             text = handle.read()
-        text, old = tie_pin(text, instance, pin)
+        notes = []
+        for module, instance, pin, value in ties:
+            text, old = tie_pin(text, instance, pin, value)
+            notes.append(f"{module} {instance.lstrip(chr(92))} pin {pin} tied to {value} (was {old})")
     except (TraceError, KeyError, IndexError, OSError) as error:
         print(f"netlist_faults: FAIL: {error}", file=sys.stderr)
         return 1
     with open(args.output, "w") as handle:
-        handle.write(f"// Fault copy written by scripts/netlist_faults.py: {module} {instance.lstrip(chr(92))}"
-                     f" pin {pin} tied to 0 (was {old})\n")
+        for note in notes:
+            handle.write(f"// Fault copy written by scripts/netlist_faults.py: {note}\n")
         handle.write(text)
-    print(f"{args.fault}: {instance.lstrip(chr(92))} pin {pin} tied to 0 (was {old}) in {args.output}")
+    print(f"{args.fault}: {'; '.join(notes)} in {args.output}")
     return 0
 
 
