@@ -132,7 +132,9 @@ netsim-power: $(addprefix netsim-power-,$(POWER_OFF_MASKS))
 # Bad inputs, each of which must fail
 # The scan faults are copies of the netlists with one pin tied to 0: the test_mode input of
 # partition 3's clamp enable (seen with the clamp flops held at 1), the SE of a clock gate inside
-# the partition, and one scan link (the trace must refuse it).
+# the partition, and one scan link (the trace must refuse it). The power fault holds partition 0's
+# wr_done clamp open and the top's clock qualifier of that wr_done on, since the top ignores a
+# stopped partition and a missing clamp alone no longer shows in the simulation.
 netsim-faults: netsim-top-inputs
 	@rm -rf $(NETSIM_FAULTS) && mkdir -p $(NETSIM_FAULTS)
 	@$(NETSIM_PYTHON) $(NETSIM_SCRIPTS)/netlist_faults.py clamp-test-mode $(NETSIM_WINDOW)/ibc_window.v \
@@ -152,7 +154,12 @@ netsim-faults: netsim-top-inputs
 	  echo "trace-cut-link               NOT SEEN TO FAIL (see $(NETSIM_FAULTS)/trace_cut.log)"; exit 1; \
 	else echo "trace-cut-link               failed as it must: $$(tail -1 $(NETSIM_FAULTS)/trace_cut.log)"; fi
 	$(call netsim_must_fail,reset-short,$(NETSIM_FAULTS),$(NETSIM_TOP)/reset.f,reset_tb,+core_reset_cycles=4,RESET)
-	$(call netsim_must_fail,power-no-clamp-no-restart,$(NETSIM_FAULTS),$(NETSIM_TOP)/power.f,power_tb,+fault=no_clamp_no_restart,POWER)
+	@$(NETSIM_PYTHON) $(NETSIM_SCRIPTS)/netlist_faults.py open-wr-done-clamp $(NETSIM_WINDOW)/ibc_window.v \
+	  $(NETSIM_TOP)/suni_ibc.v --models $(NETSIM_MODELS) --top suni_ibc --instance u_window0 \
+	  --output $(NETSIM_FAULTS)/suni_ibc_open_clamp.v
+	@sed 's|^$(NETSIM_TOP)/suni_ibc.v$$|$(NETSIM_FAULTS)/suni_ibc_open_clamp.v|' $(NETSIM_TOP)/power.f \
+	  > $(NETSIM_FAULTS)/power_open_clamp.f
+	$(call netsim_must_fail,power-open-wr-done-clamp,$(NETSIM_FAULTS),$(NETSIM_FAULTS)/power_open_clamp.f,power_tb,+off_mask=1,POWER)
 
 # A disable that leaves partial groups, then the power cycle: the short bursts' bytes without strobe
 # must be known (zero) too.
