@@ -674,11 +674,13 @@ Exceptions
    * - case analysis ``scan_en`` = 1, ``test_mode`` = 1
      - ``shift``
      - scan multiplexers on the scan inputs, clamps open
-   * - case analysis on the clamp enable register's output, holding the
-       clamp set
+   * - case analysis on the outputs of POWER.clamp and of its four copies
+       (``clamp_copy``, one a partition, which the clamps read), holding the
+       clamps set
      - ``func_off``
      - software leaves the clamp set before the rail drops, so partition
-       outputs reach the top only as zeros and their paths end at the clamps
+       outputs reach the top only as zeros and their paths end at the clamps.
+       A case analysis does not pass a register, so each copy is held
    * - ``set_max_delay`` 1.0 ns with no hold check, from ``rst_n`` and
        ``hresetn`` to their synchronizers
      - all
