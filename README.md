@@ -221,8 +221,7 @@ partition 0 on M7. The integration notes list what the block leaves to the chip
 and the points still open outside the sign-off, among them that scan capture is neither
 constrained nor simulated, that the VDD_IBC ramp has not been analysed, and that the core reset
 taken while VDD_IBC is off is specified from the RTL but not simulated, because the bench is
-locked in this release. The models show that the bench at the ports cannot tell the built drain
-hold of eight cycles from the least of four, which only the RTL's own assertion pins.
+locked in this release.
 
 ## Using the repository
 
