@@ -68,12 +68,10 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=backpressure",
+      "+test=backpressure,saturate",
       "+test=registers",
-      "+test=power +zero_unreceived",
-      "+test=resets",
-      "+test=disable +zero_unreceived",
-      "+test=saturate"
+      "+test=power,disable +zero_unreceived",
+      "+test=resets"
     ],
     "timescale": "1ns/1ps"
   },

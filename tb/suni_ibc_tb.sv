@@ -221,6 +221,7 @@ module suni_ibc_tb;
 
   // Test knobs
   string test_name;
+  string names [$];
   int    seed;
   bit    verbose;
   int    write_gap_low [4];
@@ -1792,6 +1793,7 @@ module suni_ibc_tb;
              legal_writes[0] + legal_writes[1] + legal_writes[2] + legal_writes[3],
              illegal_writes[0] + illegal_writes[1] + illegal_writes[2] + illegal_writes[3], hold_cycles, bursts_done);
     print_races();
+    $display("INFO cycle %0d: end of test %s", now, test_name);
     if (fail_count > 0) begin
       $display("BENCH FAIL %0d errors in test %s", fail_count, test_name);
     end else begin
@@ -3109,6 +3111,41 @@ module suni_ibc_tb;
     check_last_spacing = 0;
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "workload":       test_workload();
+      "frame1080":      test_frame1080();
+      "narrow":         test_narrow();
+      "random":         test_random();
+      "backpressure":   test_backpressure();
+      "registers":      test_registers();
+      "power":          test_power();
+      "resets":         test_resets();
+      "disable":        test_disable();
+      "saturate":       test_saturate();
+      default:          fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Between two tests of one run: the block disabled and idle, and the interval statistics started afresh
+  task automatic next_test(string name);
+    stage({"next test: ", name});
+    engines_run = 0;
+    drop_requests = 1;
+    close_ports(REG_CTRL, 32'h0);
+    wait_idle({"before ", name});
+    measure_intervals = 0;
+    window_manual = 0;
+    window_start = -1;
+    window_end = -1;
+    for (int n = 0; n < 4; n++) begin
+      write_interval_sum[n] = 0;
+      write_interval_count[n] = 0;
+      read_interval_sum[n] = 0;
+      read_interval_count[n] = 0;
+    end
+  endtask
+
   initial begin
     // The design's own assertions see a random start state until both resets and the partition restart have acted.
     $assertoff;
@@ -3258,19 +3295,23 @@ module suni_ibc_tb;
     reset_both();
     $asserton;
     wait_bridge();
-    case (test_name)
-      "workload":     test_workload();
-      "frame1080":    test_frame1080();
-      "narrow":       test_narrow();
-      "random":       test_random();
-      "backpressure": test_backpressure();
-      "registers":    test_registers();
-      "power":        test_power();
-      "resets":       test_resets();
-      "disable":      test_disable();
-      "saturate":     test_saturate();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // +test= may name several tests, separated by commas, which then run one after the other
+    names.delete();
+    names.push_back("");
+    foreach (test_name[i]) begin
+      if (test_name[i] == ",") begin
+        names.push_back("");
+      end else begin
+        names[names.size() - 1] = {names[names.size() - 1], test_name.substr(i, i)};
+      end
+    end
+    foreach (names[i]) begin
+      if (i > 0) begin
+        next_test(names[i]);
+      end
+      run_test(names[i]);
+    end
     finish_test();
   end
 
