@@ -71,7 +71,8 @@
       "+test=backpressure,saturate",
       "+test=registers",
       "+test=power,disable +zero_unreceived",
-      "+test=resets"
+      "+test=resets",
+      "+test=reset_response"
     ],
     "timescale": "1ns/1ps"
   },

@@ -446,6 +446,7 @@ module suni_ibc_tb;
   int     writes_back_to_back;
   int     writes_spaced;
   int     write_spacing_min;
+  int     rsp_zero_errors [4];
   bit     record_bursts;
   longint burst_accepts [4][$];
   longint now;
@@ -759,7 +760,7 @@ module suni_ibc_tb;
     eng_rd_bvy[engine] <= bvy[7:0];
     read_class[engine] = classify(engine, race_row[engine], race_ctu[engine], bx, by, bvx, bvy);
     if (!read_class[engine].legal) begin
-      fail($sformatf("testbench: timed race read of engine %0d at (%0d, %0d) is not legal", engine, race_x[engine], race_y[engine]));
+      fail($sformatf("testbench: timed read of engine %0d at (%0d, %0d) is not legal", engine, race_x[engine], race_y[engine]));
     end
     read_strict[engine] = 1;
     read_unopened[engine] = 0;
@@ -1481,10 +1482,14 @@ module suni_ibc_tb;
     if (core_reset_sure && eng_rsp_valid[engine] === 1'b1) begin
       fail($sformatf("engine %0d response during reset", engine));
     end
-    if (checking && !core_reset_near && eng_rsp_valid[engine] === 1'b0
+    if (checking && eng_rsp_valid[engine] === 1'b0
         && (eng_rsp_err[engine] !== 1'b0 || eng_rsp_data[engine] !== 192'h0)) begin
-      fail($sformatf("engine %0d rsp_err %b rsp_data %h with rsp_valid low, expected zero", engine, eng_rsp_err[engine],
-                     eng_rsp_data[engine]));
+      rsp_zero_errors[engine]++;
+      fail($sformatf("engine %0d rsp_err %b rsp_data %h with rsp_valid low%s%s, expected zero", engine, eng_rsp_err[engine],
+                     eng_rsp_data[engine], rst_n ? "" : $sformatf(", rst_n low since cycle %0d", now - reset_low_cycles + 1),
+                     (responses[engine].size() > 0
+                      && eng_rsp_data[engine] === read_data(responses[engine][0].frame, responses[engine][0].x, responses[engine][0].y))
+                     ? $sformatf(" (the data of the read accepted in cycle %0d)", responses[engine][0].accepted) : ""));
     end
     if (checking && !core_reset_sure) begin
       check_response(engine);
@@ -1843,6 +1848,19 @@ module suni_ibc_tb;
     end
     @(negedge clk);
     rst_n = 1;
+  endtask
+
+  // Core reset with rst_n falling inside the given cycle. The cycle count is read at falling edges, where the
+  // clock process has already moved it on.
+  task automatic core_reset_at(longint cycle, int cycles);
+    @(negedge clk);
+    if (now >= cycle) begin
+      fail($sformatf("testbench: core reset wanted in cycle %0d, now is %0d", cycle, now));
+    end
+    while (now < cycle - 1) begin
+      @(negedge clk);
+    end
+    core_reset(cycles);
   endtask
 
   task automatic fabric_reset(int cycles);
@@ -2802,6 +2820,107 @@ module suni_ibc_tb;
     finish_frame("after the reset sweeps", 1);
   endtask
 
+  // Timed reads of committed blocks on every engine, presented in the given cycle: own row, or the row above
+  // for engines 1 to 3 when above is set
+  task automatic plan_block_reads(longint presented, bit above);
+    for (int n = 0; n < 4; n++) begin
+      plan_race(n, RACE_NONE, presented, n, 0, 4, (above && n > 0) ? n - 1 : n, 0);
+    end
+  endtask
+
+  // Core resets swept across the responses of reads in flight. rst_n falls in each of the 13 cycles from the
+  // one in which the reads are presented, so the reset begins before, at and after the cycle three ahead of
+  // their responses, and rsp_err and rsp_data must be zero in every cycle in which rsp_valid is low. Each pass
+  // brings the block up, lets every engine write the first four blocks of its row, learns the phase from a
+  // first read, then presents one read per engine in a cycle of the chosen phase, all own-row or, for engines
+  // 1 to 3, all of the row above.
+  task automatic test_reset_response();
+    longint presented;
+    longint due [4];
+    int phase_wait;
+    int passes;
+    int due_hits [4];
+    watchdog_limit = now + 200000;
+    knobs_full_rate();
+    wavefront_free = 1;
+    write_budget = 4;
+    passes = 0;
+    for (int n = 0; n < 4; n++) begin
+      due_hits[n] = 0;
+    end
+    for (int above = 0; above < 2; above++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        for (int offset = 0; offset <= 12; offset++) begin
+          bring_up(8, 32, 40'h88_0000_0000);
+
+          // Only the timed reads below, no others
+          for (int n = 0; n < 4; n++) begin
+            read_hold_until[n] = now + 64'd1_000_000_000;
+          end
+          start_frame();
+          wait_all_written(4);
+          wait_clk(COMMIT_MARGIN);
+          plan_block_reads(now + 2, 0);
+          wait_clk(16);
+          if (phase_origin < 0) begin
+            fail("no response after the frame start showed the partition phase");
+          end
+
+          // Reads presented in t, accepted in t+2, due at the phase
+          presented = now + 4;
+          while (phase_of(presented) != phase) begin
+            presented++;
+          end
+          for (int n = 0; n < 4; n++) begin
+            phase_wait = 1;
+            while (phase_of(presented + 2 + phase_wait) != ((above && n > 0) ? 2 : 1)) begin
+              phase_wait++;
+            end
+            due[n] = presented + 2 + phase_wait + 5;
+            if (due[n] == presented + offset + 3) begin
+              due_hits[n]++;
+            end
+          end
+          plan_block_reads(presented, above);
+          core_reset_at(presented + offset, 16);
+          after_core_reset();
+          engines_run = 0;
+          drop_requests = 1;
+          passes++;
+
+          // The ports close two cycles after rst_n falls, so a read presented in t is taken in t+2 unless
+          // the reset fell in t or earlier
+          for (int n = 0; n < 4; n++) begin
+            if (offset >= 1 && read_last_accept[n] != presented + 2) begin
+              fail($sformatf("engine %0d read presented in cycle %0d, rst_n falling in %0d: last accepted in %0d, expected %0d",
+                             n, presented, presented + offset, read_last_accept[n], presented + 2));
+            end
+          end
+          wait_clk(20);
+          drop_requests = 1;
+        end
+      end
+    end
+    $display("INFO reset sweep: %0d passes, responses due in the fourth cycle of the reset on engines 0 to 3: %0d %0d %0d %0d, rule broken in %0d %0d %0d %0d cycles",
+             passes, due_hits[0], due_hits[1], due_hits[2], due_hits[3], rsp_zero_errors[0], rsp_zero_errors[1],
+             rsp_zero_errors[2], rsp_zero_errors[3]);
+    for (int n = 0; n < 4; n++) begin
+      if (due_hits[n] == 0) begin
+        fail($sformatf("reset sweep: no pass had engine %0d's response due in the fourth cycle of the reset", n));
+      end
+    end
+
+    stage("a whole frame after the sweep");
+    write_budget = -1;
+    wavefront_free = 0;
+    for (int n = 0; n < 4; n++) begin
+      read_hold_until[n] = 0;
+    end
+    bring_up(8, 32, 40'h88_1000_0000);
+    start_frame();
+    finish_frame("after the reset sweep", 1);
+  endtask
+
   // An engine paused after the first block of a group: the group before goes out meanwhile
   task automatic pause_after_group();
     int index;
@@ -3123,6 +3242,7 @@ module suni_ibc_tb;
       "resets":         test_resets();
       "disable":        test_disable();
       "saturate":       test_saturate();
+      "reset_response": test_reset_response();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3288,6 +3408,7 @@ module suni_ibc_tb;
       read_interval_count[n] = 0;
       window_count[n] = 0;
       responses[n].delete();
+      rsp_zero_errors[n] = 0;
     end
     new_frame_model();
     frame_id = 0;
