@@ -72,7 +72,8 @@
       "+test=registers",
       "+test=power,disable +zero_unreceived",
       "+test=resets",
-      "+test=reset_response"
+      "+test=reset_response",
+      "+test=power_change +seed=1 +zero_unreceived"
     ],
     "timescale": "1ns/1ps"
   },

@@ -18,11 +18,14 @@ module suni_ibc_tb;
   localparam int EXPECT_ERROR = 0;
   localparam int EXPECT_DATA = 1;
   localparam int EXPECT_EITHER = 2;
+  localparam int EXPECT_ANY = 3;
 
   // Check margins in clk cycles
   // A write accepted this long ago has reached the SRAMs, so a read of it must not wait.
   localparam int COMMIT_MARGIN = 64;
   localparam int READ_HANG = 400;
+  // STATUS.idle must rise this soon after the recovery from a POWER change
+  localparam int IDLE_LIMIT = 4000;
   localparam int WRITE_FLOW_LIMIT = 48;
   // Reads of a CTU accepted up to EVICT_OLD_DATA cycles after the opening write that evicts it return the
   // old CTU, and from EVICT_OLD_DATA + 1 on they get rsp_err (suni-ibc interface, section Where requests meet).
@@ -244,6 +247,7 @@ module suni_ibc_tb;
   bit    reads_run;
   bit    drop_requests;
   bit    responses_may_fail;
+  bit    responses_undefined;
   bit    writes_run;
   logic [3:0] read_engines;
   bit    reads_illegal;
@@ -525,13 +529,8 @@ module suni_ibc_tb;
   //--------------------------------------------------------------------------
   // Engine write order and the wavefront rule
   //--------------------------------------------------------------------------
-  task automatic advance_write(int engine);
-    int row;
-    int ctu;
-    int z;
-    row = write_row[engine];
-    ctu = write_ctu[engine];
-    z = write_z[engine];
+  // Next block in an engine's write order, past blocks outside the picture
+  function automatic void step_position(inout int row, inout int ctu, inout int z);
     do begin
       z++;
       if (z == 256) begin
@@ -543,6 +542,16 @@ module suni_ibc_tb;
         end
       end
     end while (row < ctu_rows && !block_in_picture(row, ctu, z));
+  endfunction
+
+  task automatic advance_write(int engine);
+    int row;
+    int ctu;
+    int z;
+    row = write_row[engine];
+    ctu = write_ctu[engine];
+    z = write_z[engine];
+    step_position(row, ctu, z);
     write_row[engine] = row;
     write_ctu[engine] = ctu;
     write_z[engine] = z;
@@ -1240,6 +1249,9 @@ module suni_ibc_tb;
             reads_cut_off++;
           end
         end
+        if (responses_undefined && head.outcome == EXPECT_DATA) begin
+          head.outcome = EXPECT_ANY;
+        end
         if (head.race != RACE_NONE && head.race_offset == EVICT_OLD_DATA) begin
           race_last_old[head.race]++;
           if (now - head.accepted == 8) begin
@@ -1263,6 +1275,12 @@ module suni_ibc_tb;
                              engine, head.x, head.y, head.accepted, eng_rsp_err[engine], eng_rsp_data[engine]));
             end
             reads_error++;
+          end
+          EXPECT_ANY: begin
+            if (!error_ok && !(eng_rsp_err[engine] === 1'b0 && !$isunknown(eng_rsp_data[engine]))) begin
+              fail($sformatf("engine %0d read of (%0d, %0d) accepted in cycle %0d: expected any data or an error with zero data, seen err %b data %h",
+                             engine, head.x, head.y, head.accepted, eng_rsp_err[engine], eng_rsp_data[engine]));
+            end
           end
           default: begin
             if (!data_ok && !error_ok) begin
@@ -2921,6 +2939,165 @@ module suni_ibc_tb;
     finish_frame("after the reset sweep", 1);
   endtask
 
+  // PROGRESS N against the writes of the frame: valid only for a block that engine N has written, and at least
+  // at every block written COMMIT_MARGIN cycles before the read began
+  task automatic check_progress(string when);
+    logic [31:0] data;
+    longint sure;
+    int row;
+    int ctu;
+    int z;
+    int written;
+    for (int n = 0; n < 4 && n < ctu_rows; n++) begin
+      sure = now - COMMIT_MARGIN;
+      reg_read(REG_PROGRESS + 4 * n, data);
+      if (data[31] === 1'b1) begin
+        row = int'(data[22:16]);
+        ctu = int'(data[14:8]);
+        z = int'(data[7:0]);
+        if (row % 4 != n || row >= ctu_rows || ctu >= ctu_columns || accept_cycle[block_index(row, ctu, z)] < 0) begin
+          fail($sformatf("PROGRESS %0d reads row %0d ctu %0d z %0d, which engine %0d has not written in this frame (%0d blocks written, %s)",
+                         n, row, ctu, z, n, frame_writes[n], when));
+          continue;
+        end
+        step_position(row, ctu, z);
+      end else begin
+        row = n;
+        ctu = 0;
+        z = 0;
+      end
+      if (row < ctu_rows) begin
+        written = accept_cycle[block_index(row, ctu, z)];
+        if (written >= 0 && written < sure) begin
+          fail($sformatf("PROGRESS %0d reads %h, behind block row %0d ctu %0d z %0d written in cycle %0d (%s)", n, data, row, ctu,
+                         z, written, when));
+        end
+      end
+    end
+  endtask
+
+  task automatic watch_progress(string when);
+    check_progress(when);
+    while (!(write_finished[0] && write_finished[1] && write_finished[2] && write_finished[3])) begin
+      wait_clk(1000);
+      check_progress(when);
+    end
+  endtask
+
+  // STATUS read until idle, for at most the given number of cycles
+  task automatic wait_idle_within(int cycles, string when, output bit idle);
+    logic [31:0] status;
+    longint started;
+    started = now;
+    idle = 0;
+    while (!idle && now < started + cycles) begin
+      reg_read(REG_STATUS, status);
+      idle = status[0] === 1'b1;
+    end
+    if (!idle) begin
+      fail($sformatf("STATUS.idle still 0 after %0d cycles of STATUS reads (%s)", now - started, when));
+    end
+  endtask
+
+  // POWER written with value while the block is enabled, then the recovery: CTRL = 0, the engines withdraw,
+  // POWER = 0b100 and STATUS read until idle. Reads in flight at the change get rsp_err where it clamps or
+  // restarts, and any data where it only stops the clocks. The ports stay closed, and the broken frame's copies
+  // are checked as they come but need not be complete.
+  task automatic power_change_recovery(logic [2:0] value, string when, output bit idle);
+    bit cut;
+    int missing;
+    stage({"POWER changed in mid-frame: ", when});
+    cut = value[0] || value[1];
+    partial_allowed = 1;
+    reads_cut_off = 0;
+    responses_may_fail = cut;
+    responses_undefined = !cut;
+    ports_open = 0;
+
+    // The design's assertions watch credits and progress, which are not defined from here to the next frame
+    // start, so they are off until then
+    $assertoff;
+    reg_write(REG_POWER, {29'd0, value});
+    if (cut) begin
+      cut_off_from = now + 2;
+    end
+    wait_clk(4);
+    ports_closed = 1;
+    reg_write(REG_CTRL, 32'h0);
+    engines_run = 0;
+    drop_requests = 1;
+    reg_write(REG_POWER, 32'h4);
+    wait_idle_within(IDLE_LIMIT, when, idle);
+    responses_may_fail = 0;
+    responses_undefined = 0;
+    cut_off_from = -1;
+    if (idle) begin
+      missing = audit_frame(0);
+      $display("INFO cycle %0d: idle after %s, %0d reads cut off, %0d blocks of the broken frame not copied", now, when,
+               reads_cut_off, missing);
+    end
+  endtask
+
+  // POWER written in mid-frame while the block is enabled, then the documented recovery and a new frame. Each
+  // value of +power= (digits 0 to 7 but 4, all seven by default) is tried +tries= times (2), in turn, at a
+  // seeded cycle of a 256 x 256 frame, try k of n in the k-th of n equal spans of cycles 200 to 12,999. The
+  // new frame is checked in full, its PROGRESS registers also while it runs. No restart is added to the
+  // recovery.
+  task automatic test_power_change();
+    string values;
+    int tries;
+    int value;
+    int span;
+    int offset;
+    bit idle;
+    string when;
+    values = "0153267";
+    tries = 2;
+    void'($value$plusargs("power=%s", values));
+    void'($value$plusargs("tries=%d", tries));
+    span = 12800 / ((tries > 0) ? tries : 1);
+    knobs_full_rate();
+    mix_own_done = 20;
+    mix_above_done = 10;
+    mix_own_near = 35;
+    mix_above_near = 20;
+    lead_percent = 25;
+    lag_percent = 10;
+    reads_never_wait = 0;
+    strict_write_flow = 1;
+    bring_up(32, 32, 40'hAA_0000_0000);
+    for (int k = 0; k < tries; k++) begin
+      for (int i = 0; i < values.len(); i++) begin
+        value = int'(values[i]) - int'("0");
+        if (value < 0 || value > 7 || value == 4) begin
+          fail($sformatf("testbench: +power=%s holds %s, expected digits 0 to 7 other than 4", values, values.substr(i, i)));
+          continue;
+        end
+        watchdog_limit = now + 60000;
+        offset = draw_range(200 + k * span, 199 + (k + 1) * span);
+        when = $sformatf("POWER %03b, %0d cycles into the frame", value[2:0], offset);
+        start_frame();
+        wait_clk(offset);
+        power_change_recovery(value[2:0], when, idle);
+        partial_allowed = 0;
+
+        // The run has failed already. A core reset clears the block so that the other tries still run.
+        if (!idle) begin
+          core_reset(16);
+          after_core_reset();
+          wait_clk(20);
+          $asserton;
+          bring_up(32, 32, 40'hAA_0000_0000);
+          continue;
+        end
+        start_frame();
+        $asserton;
+        watch_progress({"frame after ", when});
+        finish_frame({"frame after ", when}, 1);
+      end
+    end
+  endtask
+
   // An engine paused after the first block of a group: the group before goes out meanwhile
   task automatic pause_after_group();
     int index;
@@ -3243,6 +3420,7 @@ module suni_ibc_tb;
       "disable":        test_disable();
       "saturate":       test_saturate();
       "reset_response": test_reset_response();
+      "power_change":   test_power_change();
       default:          fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3297,6 +3475,7 @@ module suni_ibc_tb;
     reads_run = 0;
     drop_requests = 1;
     responses_may_fail = 0;
+    responses_undefined = 0;
     held_read_valid = 0;
     held_read_data = 0;
     writes_run = 1;
