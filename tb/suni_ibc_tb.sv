@@ -3016,7 +3016,7 @@ module suni_ibc_tb;
 
     // The design's assertions watch credits and progress, which are not defined from here to the next frame
     // start, so they are off until then
-    $assertoff;
+    $assertoff(0, dut);
     reg_write(REG_POWER, {29'd0, value});
     if (cut) begin
       cut_off_from = now + 2;
@@ -3086,12 +3086,12 @@ module suni_ibc_tb;
           core_reset(16);
           after_core_reset();
           wait_clk(20);
-          $asserton;
+          $asserton(0, dut);
           bring_up(32, 32, 40'hAA_0000_0000);
           continue;
         end
         start_frame();
-        $asserton;
+        $asserton(0, dut);
         watch_progress({"frame after ", when});
         finish_frame({"frame after ", when}, 1);
       end
