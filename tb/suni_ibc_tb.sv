@@ -18,11 +18,14 @@ module suni_ibc_tb;
   localparam int EXPECT_ERROR = 0;
   localparam int EXPECT_DATA = 1;
   localparam int EXPECT_EITHER = 2;
+  localparam int EXPECT_ANY = 3;
 
   // Check margins in clk cycles
   // A write accepted this long ago has reached the SRAMs, so a read of it must not wait.
   localparam int COMMIT_MARGIN = 64;
   localparam int READ_HANG = 400;
+  // STATUS.idle must rise this soon after the recovery from a POWER change
+  localparam int IDLE_LIMIT = 4000;
   localparam int WRITE_FLOW_LIMIT = 48;
   // Reads of a CTU accepted up to EVICT_OLD_DATA cycles after the opening write that evicts it return the
   // old CTU, and from EVICT_OLD_DATA + 1 on they get rsp_err (suni-ibc interface, section Where requests meet).
@@ -221,6 +224,7 @@ module suni_ibc_tb;
 
   // Test knobs
   string test_name;
+  string names [$];
   int    seed;
   bit    verbose;
   int    write_gap_low [4];
@@ -243,6 +247,7 @@ module suni_ibc_tb;
   bit    reads_run;
   bit    drop_requests;
   bit    responses_may_fail;
+  bit    responses_undefined;
   bit    writes_run;
   logic [3:0] read_engines;
   bit    reads_illegal;
@@ -445,6 +450,7 @@ module suni_ibc_tb;
   int     writes_back_to_back;
   int     writes_spaced;
   int     write_spacing_min;
+  int     rsp_zero_errors [4];
   bit     record_bursts;
   longint burst_accepts [4][$];
   longint now;
@@ -523,13 +529,8 @@ module suni_ibc_tb;
   //--------------------------------------------------------------------------
   // Engine write order and the wavefront rule
   //--------------------------------------------------------------------------
-  task automatic advance_write(int engine);
-    int row;
-    int ctu;
-    int z;
-    row = write_row[engine];
-    ctu = write_ctu[engine];
-    z = write_z[engine];
+  // Next block in an engine's write order, past blocks outside the picture
+  function automatic void step_position(inout int row, inout int ctu, inout int z);
     do begin
       z++;
       if (z == 256) begin
@@ -541,6 +542,16 @@ module suni_ibc_tb;
         end
       end
     end while (row < ctu_rows && !block_in_picture(row, ctu, z));
+  endfunction
+
+  task automatic advance_write(int engine);
+    int row;
+    int ctu;
+    int z;
+    row = write_row[engine];
+    ctu = write_ctu[engine];
+    z = write_z[engine];
+    step_position(row, ctu, z);
     write_row[engine] = row;
     write_ctu[engine] = ctu;
     write_z[engine] = z;
@@ -758,7 +769,7 @@ module suni_ibc_tb;
     eng_rd_bvy[engine] <= bvy[7:0];
     read_class[engine] = classify(engine, race_row[engine], race_ctu[engine], bx, by, bvx, bvy);
     if (!read_class[engine].legal) begin
-      fail($sformatf("testbench: timed race read of engine %0d at (%0d, %0d) is not legal", engine, race_x[engine], race_y[engine]));
+      fail($sformatf("testbench: timed read of engine %0d at (%0d, %0d) is not legal", engine, race_x[engine], race_y[engine]));
     end
     read_strict[engine] = 1;
     read_unopened[engine] = 0;
@@ -1238,6 +1249,9 @@ module suni_ibc_tb;
             reads_cut_off++;
           end
         end
+        if (responses_undefined && head.outcome == EXPECT_DATA) begin
+          head.outcome = EXPECT_ANY;
+        end
         if (head.race != RACE_NONE && head.race_offset == EVICT_OLD_DATA) begin
           race_last_old[head.race]++;
           if (now - head.accepted == 8) begin
@@ -1261,6 +1275,12 @@ module suni_ibc_tb;
                              engine, head.x, head.y, head.accepted, eng_rsp_err[engine], eng_rsp_data[engine]));
             end
             reads_error++;
+          end
+          EXPECT_ANY: begin
+            if (!error_ok && !(eng_rsp_err[engine] === 1'b0 && !$isunknown(eng_rsp_data[engine]))) begin
+              fail($sformatf("engine %0d read of (%0d, %0d) accepted in cycle %0d: expected any data or an error with zero data, seen err %b data %h",
+                             engine, head.x, head.y, head.accepted, eng_rsp_err[engine], eng_rsp_data[engine]));
+            end
           end
           default: begin
             if (!data_ok && !error_ok) begin
@@ -1480,10 +1500,14 @@ module suni_ibc_tb;
     if (core_reset_sure && eng_rsp_valid[engine] === 1'b1) begin
       fail($sformatf("engine %0d response during reset", engine));
     end
-    if (checking && !core_reset_near && eng_rsp_valid[engine] === 1'b0
+    if (checking && eng_rsp_valid[engine] === 1'b0
         && (eng_rsp_err[engine] !== 1'b0 || eng_rsp_data[engine] !== 192'h0)) begin
-      fail($sformatf("engine %0d rsp_err %b rsp_data %h with rsp_valid low, expected zero", engine, eng_rsp_err[engine],
-                     eng_rsp_data[engine]));
+      rsp_zero_errors[engine]++;
+      fail($sformatf("engine %0d rsp_err %b rsp_data %h with rsp_valid low%s%s, expected zero", engine, eng_rsp_err[engine],
+                     eng_rsp_data[engine], rst_n ? "" : $sformatf(", rst_n low since cycle %0d", now - reset_low_cycles + 1),
+                     (responses[engine].size() > 0
+                      && eng_rsp_data[engine] === read_data(responses[engine][0].frame, responses[engine][0].x, responses[engine][0].y))
+                     ? $sformatf(" (the data of the read accepted in cycle %0d)", responses[engine][0].accepted) : ""));
     end
     if (checking && !core_reset_sure) begin
       check_response(engine);
@@ -1792,6 +1816,7 @@ module suni_ibc_tb;
              legal_writes[0] + legal_writes[1] + legal_writes[2] + legal_writes[3],
              illegal_writes[0] + illegal_writes[1] + illegal_writes[2] + illegal_writes[3], hold_cycles, bursts_done);
     print_races();
+    $display("INFO cycle %0d: end of test %s", now, test_name);
     if (fail_count > 0) begin
       $display("BENCH FAIL %0d errors in test %s", fail_count, test_name);
     end else begin
@@ -1841,6 +1866,19 @@ module suni_ibc_tb;
     end
     @(negedge clk);
     rst_n = 1;
+  endtask
+
+  // Core reset with rst_n falling inside the given cycle. The cycle count is read at falling edges, where the
+  // clock process has already moved it on.
+  task automatic core_reset_at(longint cycle, int cycles);
+    @(negedge clk);
+    if (now >= cycle) begin
+      fail($sformatf("testbench: core reset wanted in cycle %0d, now is %0d", cycle, now));
+    end
+    while (now < cycle - 1) begin
+      @(negedge clk);
+    end
+    core_reset(cycles);
   endtask
 
   task automatic fabric_reset(int cycles);
@@ -2800,6 +2838,266 @@ module suni_ibc_tb;
     finish_frame("after the reset sweeps", 1);
   endtask
 
+  // Timed reads of committed blocks on every engine, presented in the given cycle: own row, or the row above
+  // for engines 1 to 3 when above is set
+  task automatic plan_block_reads(longint presented, bit above);
+    for (int n = 0; n < 4; n++) begin
+      plan_race(n, RACE_NONE, presented, n, 0, 4, (above && n > 0) ? n - 1 : n, 0);
+    end
+  endtask
+
+  // Core resets swept across the responses of reads in flight. rst_n falls in each of the 13 cycles from the
+  // one in which the reads are presented, so the reset begins before, at and after the cycle three ahead of
+  // their responses, and rsp_err and rsp_data must be zero in every cycle in which rsp_valid is low. Each pass
+  // brings the block up, lets every engine write the first four blocks of its row, learns the phase from a
+  // first read, then presents one read per engine in a cycle of the chosen phase, all own-row or, for engines
+  // 1 to 3, all of the row above.
+  task automatic test_reset_response();
+    longint presented;
+    longint due [4];
+    int phase_wait;
+    int passes;
+    int due_hits [4];
+    watchdog_limit = now + 200000;
+    knobs_full_rate();
+    wavefront_free = 1;
+    write_budget = 4;
+    passes = 0;
+    for (int n = 0; n < 4; n++) begin
+      due_hits[n] = 0;
+    end
+    for (int above = 0; above < 2; above++) begin
+      for (int phase = 0; phase < 3; phase++) begin
+        for (int offset = 0; offset <= 12; offset++) begin
+          bring_up(8, 32, 40'h88_0000_0000);
+
+          // Only the timed reads below, no others
+          for (int n = 0; n < 4; n++) begin
+            read_hold_until[n] = now + 64'd1_000_000_000;
+          end
+          start_frame();
+          wait_all_written(4);
+          wait_clk(COMMIT_MARGIN);
+          plan_block_reads(now + 2, 0);
+          wait_clk(16);
+          if (phase_origin < 0) begin
+            fail("no response after the frame start showed the partition phase");
+          end
+
+          // Reads presented in t, accepted in t+2, due at the phase
+          presented = now + 4;
+          while (phase_of(presented) != phase) begin
+            presented++;
+          end
+          for (int n = 0; n < 4; n++) begin
+            phase_wait = 1;
+            while (phase_of(presented + 2 + phase_wait) != ((above && n > 0) ? 2 : 1)) begin
+              phase_wait++;
+            end
+            due[n] = presented + 2 + phase_wait + 5;
+            if (due[n] == presented + offset + 3) begin
+              due_hits[n]++;
+            end
+          end
+          plan_block_reads(presented, above);
+          core_reset_at(presented + offset, 16);
+          after_core_reset();
+          engines_run = 0;
+          drop_requests = 1;
+          passes++;
+
+          // The ports close two cycles after rst_n falls, so a read presented in t is taken in t+2 unless
+          // the reset fell in t or earlier
+          for (int n = 0; n < 4; n++) begin
+            if (offset >= 1 && read_last_accept[n] != presented + 2) begin
+              fail($sformatf("engine %0d read presented in cycle %0d, rst_n falling in %0d: last accepted in %0d, expected %0d",
+                             n, presented, presented + offset, read_last_accept[n], presented + 2));
+            end
+          end
+          wait_clk(20);
+          drop_requests = 1;
+        end
+      end
+    end
+    $display("INFO reset sweep: %0d passes, responses due in the fourth cycle of the reset on engines 0 to 3: %0d %0d %0d %0d, rule broken in %0d %0d %0d %0d cycles",
+             passes, due_hits[0], due_hits[1], due_hits[2], due_hits[3], rsp_zero_errors[0], rsp_zero_errors[1],
+             rsp_zero_errors[2], rsp_zero_errors[3]);
+    for (int n = 0; n < 4; n++) begin
+      if (due_hits[n] == 0) begin
+        fail($sformatf("reset sweep: no pass had engine %0d's response due in the fourth cycle of the reset", n));
+      end
+    end
+
+    stage("a whole frame after the sweep");
+    write_budget = -1;
+    wavefront_free = 0;
+    for (int n = 0; n < 4; n++) begin
+      read_hold_until[n] = 0;
+    end
+    bring_up(8, 32, 40'h88_1000_0000);
+    start_frame();
+    finish_frame("after the reset sweep", 1);
+  endtask
+
+  // PROGRESS N against the writes of the frame: valid only for a block that engine N has written, and at least
+  // at every block written COMMIT_MARGIN cycles before the read began
+  task automatic check_progress(string when);
+    logic [31:0] data;
+    longint sure;
+    int row;
+    int ctu;
+    int z;
+    int written;
+    for (int n = 0; n < 4 && n < ctu_rows; n++) begin
+      sure = now - COMMIT_MARGIN;
+      reg_read(REG_PROGRESS + 4 * n, data);
+      if (data[31] === 1'b1) begin
+        row = int'(data[22:16]);
+        ctu = int'(data[14:8]);
+        z = int'(data[7:0]);
+        if (row % 4 != n || row >= ctu_rows || ctu >= ctu_columns || accept_cycle[block_index(row, ctu, z)] < 0) begin
+          fail($sformatf("PROGRESS %0d reads row %0d ctu %0d z %0d, which engine %0d has not written in this frame (%0d blocks written, %s)",
+                         n, row, ctu, z, n, frame_writes[n], when));
+          continue;
+        end
+        step_position(row, ctu, z);
+      end else begin
+        row = n;
+        ctu = 0;
+        z = 0;
+      end
+      if (row < ctu_rows) begin
+        written = accept_cycle[block_index(row, ctu, z)];
+        if (written >= 0 && written < sure) begin
+          fail($sformatf("PROGRESS %0d reads %h, behind block row %0d ctu %0d z %0d written in cycle %0d (%s)", n, data, row, ctu,
+                         z, written, when));
+        end
+      end
+    end
+  endtask
+
+  task automatic watch_progress(string when);
+    check_progress(when);
+    while (!(write_finished[0] && write_finished[1] && write_finished[2] && write_finished[3])) begin
+      wait_clk(1000);
+      check_progress(when);
+    end
+  endtask
+
+  // STATUS read until idle, for at most the given number of cycles
+  task automatic wait_idle_within(int cycles, string when, output bit idle);
+    logic [31:0] status;
+    longint started;
+    started = now;
+    idle = 0;
+    while (!idle && now < started + cycles) begin
+      reg_read(REG_STATUS, status);
+      idle = status[0] === 1'b1;
+    end
+    if (!idle) begin
+      fail($sformatf("STATUS.idle still 0 after %0d cycles of STATUS reads (%s)", now - started, when));
+    end
+  endtask
+
+  // POWER written with value while the block is enabled, then the recovery: CTRL = 0, the engines withdraw,
+  // POWER = 0b100 and STATUS read until idle. Reads in flight at the change get rsp_err where it clamps or
+  // restarts, and any data where it only stops the clocks. The ports stay closed, and the broken frame's copies
+  // are checked as they come but need not be complete.
+  task automatic power_change_recovery(logic [2:0] value, string when, output bit idle);
+    bit cut;
+    int missing;
+    stage({"POWER changed in mid-frame: ", when});
+    cut = value[0] || value[1];
+    partial_allowed = 1;
+    reads_cut_off = 0;
+    responses_may_fail = cut;
+    responses_undefined = !cut;
+    ports_open = 0;
+
+    // The design's assertions watch credits and progress, which are not defined from here to the next frame
+    // start, so they are off until then
+    $assertoff(0, dut);
+    reg_write(REG_POWER, {29'd0, value});
+    if (cut) begin
+      cut_off_from = now + 2;
+    end
+    wait_clk(4);
+    ports_closed = 1;
+    reg_write(REG_CTRL, 32'h0);
+    engines_run = 0;
+    drop_requests = 1;
+    reg_write(REG_POWER, 32'h4);
+    wait_idle_within(IDLE_LIMIT, when, idle);
+    responses_may_fail = 0;
+    responses_undefined = 0;
+    cut_off_from = -1;
+    if (idle) begin
+      missing = audit_frame(0);
+      $display("INFO cycle %0d: idle after %s, %0d reads cut off, %0d blocks of the broken frame not copied", now, when,
+               reads_cut_off, missing);
+    end
+  endtask
+
+  // POWER written in mid-frame while the block is enabled, then the documented recovery and a new frame. Each
+  // value of +power= (digits 0 to 7 but 4, all seven by default) is tried +tries= times (2), in turn, at a
+  // seeded cycle of a 256 x 256 frame, try k of n in the k-th of n equal spans of cycles 200 to 12,999. The
+  // new frame is checked in full, its PROGRESS registers also while it runs. No restart is added to the
+  // recovery.
+  task automatic test_power_change();
+    string values;
+    int tries;
+    int value;
+    int span;
+    int offset;
+    bit idle;
+    string when;
+    values = "0153267";
+    tries = 2;
+    void'($value$plusargs("power=%s", values));
+    void'($value$plusargs("tries=%d", tries));
+    span = 12800 / ((tries > 0) ? tries : 1);
+    knobs_full_rate();
+    mix_own_done = 20;
+    mix_above_done = 10;
+    mix_own_near = 35;
+    mix_above_near = 20;
+    lead_percent = 25;
+    lag_percent = 10;
+    reads_never_wait = 0;
+    strict_write_flow = 1;
+    bring_up(32, 32, 40'hAA_0000_0000);
+    for (int k = 0; k < tries; k++) begin
+      for (int i = 0; i < values.len(); i++) begin
+        value = int'(values[i]) - int'("0");
+        if (value < 0 || value > 7 || value == 4) begin
+          fail($sformatf("testbench: +power=%s holds %s, expected digits 0 to 7 other than 4", values, values.substr(i, i)));
+          continue;
+        end
+        watchdog_limit = now + 60000;
+        offset = draw_range(200 + k * span, 199 + (k + 1) * span);
+        when = $sformatf("POWER %03b, %0d cycles into the frame", value[2:0], offset);
+        start_frame();
+        wait_clk(offset);
+        power_change_recovery(value[2:0], when, idle);
+        partial_allowed = 0;
+
+        // The run has failed already. A core reset clears the block so that the other tries still run.
+        if (!idle) begin
+          core_reset(16);
+          after_core_reset();
+          wait_clk(20);
+          $asserton(0, dut);
+          bring_up(32, 32, 40'hAA_0000_0000);
+          continue;
+        end
+        start_frame();
+        $asserton(0, dut);
+        watch_progress({"frame after ", when});
+        finish_frame({"frame after ", when}, 1);
+      end
+    end
+  endtask
+
   // An engine paused after the first block of a group: the group before goes out meanwhile
   task automatic pause_after_group();
     int index;
@@ -3109,6 +3407,43 @@ module suni_ibc_tb;
     check_last_spacing = 0;
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "workload":       test_workload();
+      "frame1080":      test_frame1080();
+      "narrow":         test_narrow();
+      "random":         test_random();
+      "backpressure":   test_backpressure();
+      "registers":      test_registers();
+      "power":          test_power();
+      "resets":         test_resets();
+      "disable":        test_disable();
+      "saturate":       test_saturate();
+      "reset_response": test_reset_response();
+      "power_change":   test_power_change();
+      default:          fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // Between two tests of one run: the block disabled and idle, and the interval statistics started afresh
+  task automatic next_test(string name);
+    stage({"next test: ", name});
+    engines_run = 0;
+    drop_requests = 1;
+    close_ports(REG_CTRL, 32'h0);
+    wait_idle({"before ", name});
+    measure_intervals = 0;
+    window_manual = 0;
+    window_start = -1;
+    window_end = -1;
+    for (int n = 0; n < 4; n++) begin
+      write_interval_sum[n] = 0;
+      write_interval_count[n] = 0;
+      read_interval_sum[n] = 0;
+      read_interval_count[n] = 0;
+    end
+  endtask
+
   initial begin
     // The design's own assertions see a random start state until both resets and the partition restart have acted.
     $assertoff;
@@ -3140,6 +3475,7 @@ module suni_ibc_tb;
     reads_run = 0;
     drop_requests = 1;
     responses_may_fail = 0;
+    responses_undefined = 0;
     held_read_valid = 0;
     held_read_data = 0;
     writes_run = 1;
@@ -3251,6 +3587,7 @@ module suni_ibc_tb;
       read_interval_count[n] = 0;
       window_count[n] = 0;
       responses[n].delete();
+      rsp_zero_errors[n] = 0;
     end
     new_frame_model();
     frame_id = 0;
@@ -3258,19 +3595,23 @@ module suni_ibc_tb;
     reset_both();
     $asserton;
     wait_bridge();
-    case (test_name)
-      "workload":     test_workload();
-      "frame1080":    test_frame1080();
-      "narrow":       test_narrow();
-      "random":       test_random();
-      "backpressure": test_backpressure();
-      "registers":    test_registers();
-      "power":        test_power();
-      "resets":       test_resets();
-      "disable":      test_disable();
-      "saturate":     test_saturate();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+
+    // +test= may name several tests, separated by commas, which then run one after the other
+    names.delete();
+    names.push_back("");
+    foreach (test_name[i]) begin
+      if (test_name[i] == ",") begin
+        names.push_back("");
+      end else begin
+        names[names.size() - 1] = {names[names.size() - 1], test_name.substr(i, i)};
+      end
+    end
+    foreach (names[i]) begin
+      if (i > 0) begin
+        next_test(names[i]);
+      end
+      run_test(names[i]);
+    end
     finish_test();
   end
 
