@@ -56,12 +56,12 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=backpressure",
+      "+test=backpressure,saturate",
       "+test=registers",
-      "+test=power",
+      "+test=power,disable",
       "+test=resets",
-      "+test=disable",
-      "+test=saturate"
+      "+test=reset_response",
+      "+test=power_change +seed=1"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_window0"
