@@ -2,7 +2,7 @@
 
 POPPY ?= poppy
 SIM_BUILD ?= $(CURDIR)/build/sim
-SIM_TESTS ?= workload frame1080 narrow random:1 random:2 random:3 backpressure registers power resets disable saturate
+SIM_TESTS ?= workload frame1080 narrow random:1 random:2 random:3 backpressure registers power resets disable saturate reset_response power_change:1
 SIM_SOURCES = $(CURDIR)/rtl/ibc_pkg.sv $(filter-out $(CURDIR)/rtl/ibc_pkg.sv,$(sort $(wildcard $(CURDIR)/rtl/*.sv))) \
               $(sort $(wildcard $(CURDIR)/tests/models/*.v)) $(sort $(wildcard $(CURDIR)/tb/*.sv))
 
