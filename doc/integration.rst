@@ -417,6 +417,12 @@ VDD_IBC is up. If it is off, software writes POWER = 0b011 and goes on with
 power-up only once the rail is up (*suni-ibc interface*, section Power sequence,
 Core reset while VDD_IBC is off).
 
+A POWER write outside these sequences while the block is enabled closes the
+engine ports and leaves that partition's window and progress undefined. The top
+stops draining a clamped or stopped partition, so software recovers with CTRL =
+0, then POWER = 0b100, waits for STATUS.idle and writes CTRL = 0x3 (*suni-ibc
+interface*, section Where requests meet).
+
 The power-down and power-up simulation of the hand-off ran on the final netlists
 of run *release 1.0* with each partition alone and all four switched
 off. With all four off it reads POWER PASS, with no unknown at the block's
