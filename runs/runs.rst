@@ -533,3 +533,12 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - not read
      - not run
      - ``func_off`` holds the four clamp copies: paths through the 1,564 partition output pins 916 setup and 916 hold with the old constraints, 0 and 0 with the new at both corners; ``func`` keeps 916 and 916
+   * - suni_ibc reset and power faults
+     - 66f3c8a (RTL), 5a5b546 (bench)
+     - bench runs before and after the fix; the top laid out from the fixed RTL (sign-off's slack, electrical and clocks checks, flat timing, netlist simulations)
+     - +33.8 (top); flat +41.8
+     - 0
+     - +10.8 (top); flat +12.0
+     - not read
+     - not read
+     - ``reset_response`` and ``power_change`` fail on bf9ab31 and pass on the fix; the power-down without a clamp now passes in the netlist simulation, so its bad input is an open ``wr_done`` clamp with the clock qualifier held on (POWER FAIL, 979 flop checks)
