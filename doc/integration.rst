@@ -8,12 +8,13 @@ the switchable rail VDD_IBC, and the top logic around them on the always-on rail
 VDD. The chip sees four engine ports, an AXI4 write master, an AHB-Lite register
 port, clock, reset and scan pins, and bumps on three supply nets. These notes
 are for placing the block in the chip and closing its timing and power there.
-They describe the layout as built in run *release 1.1*. Its partition, floorplan,
+They describe the layout as built in run *release 1.2*. Its partition, floorplan,
 pins, bumps and grid are those of run *release 1.0.1*, which equals run *release
 1.0* but for 165 supply vias inside the partition, so figures of those named for
-either run hold here. Release 1.1 placed, clocked, repaired and routed the top
-again (runs *suni_ibc area recovery trials* and *suni_ibc flat setup*): its
-timing, clock, power and drop figures are named for run *release 1.1*. The ports and
+either run hold here. Release 1.1 changed the top's layout scripts (runs *suni_ibc
+area recovery trials* and *suni_ibc flat setup*), and release 1.2 synthesized and
+laid out the top again with them from its fixed RTL: its timing, clock, power
+and drop figures are named for run *release 1.2*. The ports and
 registers are in *suni-ibc interface*, and the design behind them in *suni-ibc
 specification*.
 
@@ -424,7 +425,7 @@ stops draining a clamped or stopped partition, so software recovers with CTRL =
 interface*, section Where requests meet).
 
 The power-down and power-up simulation of the hand-off ran on the final netlists
-of run *release 1.0* with each partition alone and all four switched
+of run *release 1.2* with each partition alone and all four switched
 off. With all four off it reads POWER PASS, with no unknown at the block's
 outputs and no always-on flop turned unknown.
 
@@ -460,17 +461,17 @@ leaves nothing for the package or for anything else above the bumps.
      - 2.625%
      - 2.1%
      - VDD
-     - 1.24% (run *release 1.1*)
+     - 0.53% (run *release 1.2*)
    * -
      -
      -
      - VDD_IBC
-     - 1.55% (run *release 1.1*)
+     - 1.55% (run *release 1.2*)
    * -
      -
      -
      - VSS
-     - 0.92% (run *release 1.1*)
+     - 0.72% (run *release 1.2*)
    * - sum
      - 3.0%
      - 2.4%
@@ -478,10 +479,11 @@ leaves nothing for the package or for anything else above the bumps.
      -
 
 Each level keeps within its share. The sum of both levels at 1.25 times the
-power is 1.55% on VDD, 2.15% on VDD_IBC and 1.36% on VSS, against 3% (run
-*release 1.1*; 0.66%, 2.15% and 1.02% in release 1.0). The top's VDD and VSS
-drops rose from 0.53% and 0.65% with release 1.1's tree: their worst points are
-clock buffers in the east band (``clkbuf_leaf_1_clk`` and ``clkbuf_5_3__f_clk``). The
+power is 0.67% on VDD, 2.15% on VDD_IBC and 1.12% on VSS, against 3% (run
+*release 1.2*; 1.55%, 2.15% and 1.36% in release 1.1). The top's worst VDD point
+is now the outbound SRAM ``u_sram_high`` and its worst VSS point a cell at (402.6,
+84.2) um. In release 1.1 both were clock buffers in the east band, at 1.24% and
+0.92%. Why the drops fell again with the new top was not traced. The
 VDD_IBC figure is read at partition 0's supply terminal, where the analysis
 takes the partition's current in from the M6 pins (*suni-ibc specification*,
 section IR drop budget). The chip's own grid above M9 adds to these figures.
@@ -496,8 +498,8 @@ section IR drop budget). The chip's own grid above M9 adds to these figures.
      - 61.9 mW
      - *ibc_window three columns*
    * - whole block, four partitions included
-     - 277.6 mW (278.8 mW in release 1.0)
-     - *release 1.1*
+     - 277.7 mW (278.8 mW in release 1.0)
+     - *release 1.2*
 
 
 Clocks and timing
@@ -516,33 +518,36 @@ The top's tree balances each partition's clock pin by the insertion delay of the
 partition's timing view. Inside the partition the registers are clocked 182 to
 201 ps after its pin (run *ibc_window three columns*).
 
-.. list-table:: Top clock tree (run *release 1.1*; release 1.0 in brackets)
+.. list-table:: Top clock tree (run *release 1.2*; release 1.1 in brackets)
    :header-rows: 1
 
    * - figure
      - value
      - limit
    * - ``clk`` latency, mean register arrival, SS
-     - 387 ps (516 ps)
+     - 446 ps (387 ps)
      -
    * - ``clk`` latency, TT
-     - 308 ps (396 ps)
+     - 358 ps (308 ps)
      -
    * - ``clk`` latency, FF
-     - 266 ps (326 ps)
+     - 311 ps (266 ps)
      -
    * - clock skew
-     - 58.8 ps (58 ps)
+     - 59.7 ps (58.8 ps)
      -
    * - port skew (port registers from the mean arrival), SS
-     - 38.4 ps (32.6 ps)
+     - 37.2 ps (38.4 ps)
      - 50 ps
    * - clock-pin slew
-     - 37.7 ps (41.9 ps)
+     - 49.5 ps (37.7 ps)
      - 60 ps at TT
 
-The tree is built of SLVT buffers. Release 1.1 set itself a skew below release
-1.0's 58 ps and a port skew no worse than 32.6 ps, and missed both: a dozen
+The tree is built of SLVT buffers. With release 1.2's five more registers and
+changed gates the flow built it with 677 buffers in place of 727, later by 59 ps
+on average and with slower clock pins, from the same scripts (run *release
+1.2*). Release 1.1 set itself a skew below release 1.0's 58 ps and a port skew
+no worse than 32.6 ps, and missed both: a dozen
 registers of engine 2's read unit behind one clock gate arrive last, and two
 port registers on one leaf (engine 0's ``input_valid`` and a crossbar
 ``response_error``) stand furthest from the mean (run *suni_ibc area recovery
@@ -596,22 +601,22 @@ constraints.
      - hold, FF
      - run
    * - top, with the partitions by their views
-     - +29.1 ps
-     - +11.0 ps
-     - *release 1.1*
+     - +33.8 ps
+     - +10.8 ps
+     - *release 1.2*
    * - flat, both levels' netlists and parasitics
-     - +21.5 ps
-     - +11.6 ps
-     - *release 1.1*
+     - +41.8 ps
+     - +12.0 ps
+     - *release 1.2*
    * - partition
      - +160.2 ps
      - +12.5 ps
      - *ibc_window three columns*
 
-The top's Liberty views agree with flat timing of the block within 13.3 ps of
-setup and 13.5 ps of hold on every other port at every corner, the largest at
-the slow corner (``make handoff`` in run *release 1.1*; 6.4 and 6.3 ps in
-release 1.0). The tolerance of that comparison is
+The top's Liberty views agree with flat timing of the block within 8.4 ps of
+setup and 6.9 ps of hold on every other port at every corner, the largest at
+the slow corner (``make handoff`` in run *release 1.2*; 13.3 and 13.5 ps in
+release 1.1). The tolerance of that comparison is
 20 ps. It was set after the first reading at the slow corner, on a trial layout
 before the final build, which differed by up to 15.7 ps.
 
@@ -762,19 +767,19 @@ partitions' included, runs during shift whatever POWER.clock_enable holds.
      - chain c of partition p is chain 4p + c, through the top's clamp on
        ``scan_out``
      - ``clk``
-     - 801 to 803 (run *release 1.0*)
+     - 801 to 803 (run *release 1.2*)
    * - 16 to 23
      - top
      - ``clk``
-     - 1,140 (run *release 1.0*)
+     - 1,141 (run *release 1.2*)
    * - 24
      - top
      - ``clk``
-     - 1,136 (run *release 1.0*)
+     - 1,133 (run *release 1.2*)
    * - 25
      - top, AHB side
      - ``hclk``
-     - 101 (run *release 1.0*)
+     - 101 (run *release 1.2*)
 
 Shift runs both clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1, which
 is the constrained ``shift`` mode. In the functional modes both are 0.
@@ -788,8 +793,8 @@ the top.
 No capture mode with ``test_mode`` at 1 and ``scan_en`` at 0 is constrained, and
 capture is not simulated. No test patterns come with the block. Shift through
 every chain, also with the clamp flops held at 1, was simulated on the final
-netlists of run *release 1.0*: the partition's 4 chains in 2,414 shifts and the
-top's 26 chains in 3,425, or 7,112 with the clamp flops held at 1.
+netlists of run *release 1.2*: the partition's 4 chains in 2,414 shifts and the
+top's 26 chains in 3,428, or 7,114 with the clamp flops held at 1.
 
 
 Hand-off
@@ -807,7 +812,8 @@ size, checksum, the layout stage and source it came from, and the commit.
 Each level's Liberty view is written in a timing session of its own, with only
 that corner's libraries and parasitics loaded. With several corners in one
 session the fast view would take the slow corner's clock-to-output and hide
-hold misses at the chip. In the views of run *release 1.1* the smallest entry
+hold misses at the chip. In the views of run *release 1.1* (the partition's are
+unchanged in release 1.2, the top's were not read again) the smallest entry
 of each clock-to-output table spans 143 to 213 ps at the fast corner, 186 to
 281 ps at typical and 261 to 400 ps at slow for the partition (782 arcs), and
 111 to 532, 144 to 632 and 205 to 815 ps for the top (2,368 arcs), so each
@@ -858,17 +864,16 @@ chip's DRC with them merged is still the final check at their pin edges.
 Other open points:
 
 * Release 1.1 set itself targets beyond the specification's limits and missed
-  two: the top's clock skew (58.8 ps against below 58 ps) and its port skew
-  (38.4 ps against 32.6 ps), each within the limits (run *suni_ibc area
-  recovery trials* and run *release 1.1*). Its flat setup target, missed by
+  two: the top's clock skew (below 58 ps) and its port skew (at most 32.6 ps).
+  Release 1.2 reads 59.7 ps and 37.2 ps, each within the limits (runs *suni_ibc
+  area recovery trials*, *release 1.1* and *release 1.2*). Its flat setup target, missed by
   the release's first cut, is met (run *suni_ibc flat setup*). The global routes of the top overflow in the west band's upper part
   (about 1,400 gcells at the first route), which the detailed router clears.
 * A core reset taken while VDD_IBC is off is specified from the RTL in
   *suni-ibc interface*, section Power sequence. The clamps and the restart hold
   through the reset, and software clears the clock enable (POWER = 0b011) and
   waits for the rail. No simulation covers the case. A four-state run of a core
-  reset with the partitions' outputs forced unknown while off has not been made,
-  because the bench and the netlist benches are locked in this release.
+  reset with the partitions' outputs forced unknown while off has not been made.
 * POWER's reset value stays 0b111, and we do not advise changing it to 0b011
   (clock stopped, clamps on, restart held) on the present evidence. With 0b111
   a reset with the rail off costs clock power until software's first write and

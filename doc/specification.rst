@@ -873,11 +873,11 @@ top.
 SRAM power is counted as 2 mW for each ``fakeram_256x64`` and 3.5 mW for each
 ``fakeram_256x128``. At the full rate we estimated about 45 mW a partition (24 mW
 of it in the macros) and 25 mW in the top. The sign-off's workload gives 61.9 mW
-a partition and 277.6 mW for the whole block, four partitions included (run
-*release 1.1*; 278.8 mW in run *release 1.0*). The top's drop with the bumps as
-sources is 1.24% on VDD, 1.55% on VDD_IBC and 0.92% on VSS, and the partition's
-0.17% (runs *suni_ibc partition straps* and *release 1.1*). The sum of both
-levels at 1.25 times the power is 1.55% on VDD, 2.15% on VDD_IBC and 1.36% on
+a partition and 277.7 mW for the whole block, four partitions included (run
+*release 1.2*; 278.8 mW in run *release 1.0*). The top's drop with the bumps as
+sources is 0.53% on VDD, 1.55% on VDD_IBC and 0.72% on VSS, and the partition's
+0.17% (runs *suni_ibc partition straps* and *release 1.2*). The sum of both
+levels at 1.25 times the power is 0.67% on VDD, 2.15% on VDD_IBC and 1.12% on
 VSS, within the 3%. With
 M7 straps every 10.8 um over the partitions VDD_IBC had dropped 2.33% (run
 *make signoff from a clean build*): the analysis takes each partition's
@@ -1038,8 +1038,10 @@ with estimates that follow the extraction rules, an SLVT clock tree, scan
 chains ordered by clock net, delay cells for hold and no hold margin on the
 outputs, the top places 45,213 cells, 4,130 of them hold buffers and delay
 cells, with no buffer kept from the setup repair on the global routes, and the
-block 87,053 against about 104,000 planned (run *release 1.1*). Neither level
-is padded or cut.
+block 87,053 (run *release 1.1*). Release 1.2's fixes add five registers and
+some gates to the top, which synthesizes to 27,917 cells and places 43,767,
+4,119 of them hold buffers and delay cells, so the block places 85,607 against
+about 104,000 planned (run *release 1.2*). Neither level is padded or cut.
 
 The specification's limits give the planned sizes as 44,000 cells for the
 partition and 32,000 for the top, twice the estimates above, on purpose: the
