@@ -542,3 +542,12 @@ the sign-off's own extraction. "Commit" is the commit whose files made the run.
      - not read
      - not read
      - ``reset_response`` and ``power_change`` fail on bf9ab31 and pass on the fix; the power-down without a clamp now passes in the netlist simulation, so its bad input is an open ``wr_done`` clamp with the clock qualifier held on (POWER FAIL, 979 flop checks)
+   * - release 1.2
+     - bd345ee
+     - the steps of make signoff from an empty build folder (own checks and hand-off included), both sign-offs with --record and then with --release
+     - +33.8 (top), +160.2 (partition); flat +41.8
+     - 0
+     - +10.8 (top), +12.5 (partition); flat +12.0
+     - not read
+     - 0 at both levels
+     - partition and top SIGNOFF PASS with --record and with --release; 43,767 top cells placed, 4,119 hold cells, tree of 677 buffers, insertion delay 446 ps, skew 59.7 ps, port skew 37.2 ps, 277.7 mW; partition figures as in release 1.1; no path leaves a partition in func_off

@@ -17,16 +17,16 @@ ibc_window,wire_length_um,186322
 suni_ibc,bench_read_interval,3
 suni_ibc,bench_read_latency,10
 suni_ibc,bench_write_interval,6
-suni_ibc,cell_area_um2,7202.68
+suni_ibc,cell_area_um2,7195.23
 suni_ibc,core_area_um2,145557
 suni_ibc,die_area_um2,147308
 suni_ibc,excepted_endpoints,468
 suni_ibc,exceptions,17
-suni_ibc,hold_slack_ns,0.011008
+suni_ibc,hold_slack_ns,0.010833
 suni_ibc,max_delays_ns,1
 suni_ibc,period_ns,1
-suni_ibc,power_mw,277.553
-suni_ibc,setup_slack_ns,0.029128
-suni_ibc,synth_cells,27863
-suni_ibc,timed_endpoints,70790
-suni_ibc,wire_length_um,1.16556e+06
+suni_ibc,power_mw,277.665
+suni_ibc,setup_slack_ns,0.033831
+suni_ibc,synth_cells,27917
+suni_ibc,timed_endpoints,69999
+suni_ibc,wire_length_um,1.17342e+06
