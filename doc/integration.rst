@@ -551,8 +551,8 @@ no worse than 32.6 ps, and missed both: a dozen
 registers of engine 2's read unit behind one clock gate arrive last, and two
 port registers on one leaf (engine 0's ``input_valid`` and a crossbar
 ``response_error``) stand furthest from the mean (run *suni_ibc area recovery
-trials*). Both figures are within the sign-off's limits, and the port budgets
-hold with them.
+trials*). The port skew is within the sign-off's 50 ps, and the port budgets
+hold with it. The sign-off sets no limit on the skew itself.
 
 Balancing the chip's tree
 -------------------------
@@ -865,8 +865,9 @@ Other open points:
 
 * Release 1.1 set itself targets beyond the specification's limits and missed
   two: the top's clock skew (below 58 ps) and its port skew (at most 32.6 ps).
-  Release 1.2 reads 59.7 ps and 37.2 ps, each within the limits (runs *suni_ibc
-  area recovery trials*, *release 1.1* and *release 1.2*). Its flat setup target, missed by
+  Release 1.2 reads 59.7 ps (0.9 ps more than release 1.1) and 37.2 ps. The port
+  skew is within the sign-off's 50 ps, and the sign-off sets no limit on the skew
+  itself (runs *suni_ibc area recovery trials*, *release 1.1* and *release 1.2*). Its flat setup target, missed by
   the release's first cut, is met (run *suni_ibc flat setup*). The global routes of the top overflow in the west band's upper part
   (about 1,400 gcells at the first route), which the detailed router clears.
 * A core reset taken while VDD_IBC is off is specified from the RTL in

@@ -278,8 +278,9 @@ Closed:
   is owed; the sign-off's own clock slew check passes at both levels.
 
 Open: nothing in `signoff/pending`. Release 1.1's own targets for the top's clock skew (below
-58 ps) and port skew (at most 32.6 ps) stay missed: the port skew reads 37.2 ps in release 1.2,
-within the specification's 50 ps, and the skew was not measured again (section Release 1.1). The
+58 ps) and port skew (at most 32.6 ps) stay missed. In release 1.2 the skew reads 59.7 ps, 0.9 ps
+more than release 1.1's 58.8 ps, and the port skew reads 37.2 ps against 38.4 ps. The port skew is
+within the sign-off's 50 ps, and the sign-off sets no limit on the skew itself. The
 bench does not check the cycles in which a read behind an opening write is accepted, so a drain
 hold shortened to four cycles passes it once the RTL's two drain-hold assertions are removed; only
 those assertions pin the hold (*Ordering protocol models*, section Fault variants). The west band's
