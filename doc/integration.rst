@@ -867,7 +867,7 @@ Other open points:
   two: the top's clock skew (below 58 ps) and its port skew (at most 32.6 ps).
   Release 1.2 reads 59.7 ps (0.9 ps more than release 1.1) and 37.2 ps. The port
   skew is within the sign-off's 50 ps, and the sign-off sets no limit on the skew
-  itself (runs *suni_ibc area recovery trials*, *release 1.1* and *release 1.2*). Its flat setup target, missed by
+  itself (runs *suni_ibc area recovery trials*, *release 1.1* and *release 1.2*). Release 1.1's flat setup target, missed by
   the release's first cut, is met (run *suni_ibc flat setup*). The global routes of the top overflow in the west band's upper part
   (about 1,400 gcells at the first route), which the detailed router clears.
 * A core reset taken while VDD_IBC is off is specified from the RTL in
