@@ -30,6 +30,11 @@ module suni_ibc_tb;
   // Reads of a CTU accepted up to EVICT_OLD_DATA cycles after the opening write that evicts it return the
   // old CTU, and from EVICT_OLD_DATA + 1 on they get rsp_err (suni-ibc interface, section Where requests meet).
   localparam int EVICT_OLD_DATA = 4;
+  // Copy latency in the full-rate workload: cycles from the acceptance of a group's last block to the
+  // handshake of the last beat of its luma or chroma burst (suni-ibc specification, section Outbound buffer
+  // and AXI bursts)
+  localparam int COPY_LUMA_LIMIT = 32;
+  localparam int COPY_CHROMA_LIMIT = 16;
   // Racing reads go on for this many cycles after the opening write
   localparam int RACE_AFTER = 6;
   // A timed race gives up its reserved read ports after this many cycles of a held opening write
@@ -453,6 +458,16 @@ module suni_ibc_tb;
   int     rsp_zero_errors [4];
   bit     record_bursts;
   longint burst_accepts [4][$];
+  // Copy latency: the last block and plane of each burst in address order, and the cycles of last beats
+  // whose address has not been taken yet
+  bit     measure_copies;
+  int     copy_block [$];
+  bit     copy_chroma [$];
+  longint copy_end [$];
+  int     copy_latency_max [2];
+  int     copies_measured [2];
+  int     copy_addresses;
+  bit     copy_reported [2];
   longint now;
 
   // Clocks
@@ -1630,6 +1645,9 @@ module suni_ibc_tb;
     for (int engine = 0; engine < 4; engine++) begin
       engine_step(engine);
     end
+    if (measure_copies && rst_n === 1'b1) begin
+      track_copies();
+    end
 
     if (now > watchdog_limit) begin
       fail($sformatf("watchdog: test %s still running after %0d cycles (frame writes %0d %0d %0d %0d)", test_name, now,
@@ -2097,6 +2115,82 @@ module suni_ibc_tb;
     reads_never_wait = 0;
   endtask
 
+  // The last block of the group that a burst address covers, inside the picture
+  function automatic int copy_last_block(longint address, output bit chroma);
+    longint offset;
+    int ctu_number;
+    int ctu_offset;
+    int row;
+    int ctu;
+    int group;
+    offset = address - frame_base;
+    chroma = 0;
+    if (address < frame_base || offset >= longint'(ctu_rows) * ctu_columns * CTU_BYTES) begin
+      return -1;
+    end
+    ctu_number = int'(offset / CTU_BYTES);
+    ctu_offset = int'(offset % CTU_BYTES);
+    row = ctu_number / ctu_columns;
+    ctu = ctu_number % ctu_columns;
+    chroma = ctu_offset >= 4096;
+    group = chroma ? (ctu_offset - 4096) / 64 : ctu_offset / 128;
+    return block_index(row, ctu, 8 * group + (block_in_picture(row, ctu, 8 * group + 4) ? 7 : 3));
+  endfunction
+
+  // Bursts in address order meet their last beats in the same order, since the data follows the addresses.
+  task automatic track_copies();
+    int block;
+    bit chroma;
+    int latency;
+    int limit;
+    string plane;
+    longint end_cycle;
+    if (axi_awvalid === 1'b1 && axi_awready === 1'b1) begin
+      block = copy_last_block(longint'(axi_awaddr), chroma);
+      copy_block.push_back(block);
+      copy_chroma.push_back(chroma);
+      copy_addresses++;
+    end
+    if (axi_wvalid === 1'b1 && axi_wready === 1'b1 && axi_wlast === 1'b1) begin
+      copy_end.push_back(now);
+    end
+    while (copy_block.size() > 0 && copy_end.size() > 0) begin
+      block = copy_block.pop_front();
+      chroma = copy_chroma.pop_front();
+      end_cycle = copy_end.pop_front();
+      if (block < 0 || accept_cycle[block] < 0) begin
+        fail("copy latency: a burst of a group whose last block was not written");
+      end else begin
+        latency = int'(end_cycle - accept_cycle[block]);
+        copies_measured[chroma]++;
+        if (latency > copy_latency_max[chroma]) begin
+          copy_latency_max[chroma] = latency;
+        end
+        limit = chroma ? COPY_CHROMA_LIMIT : COPY_LUMA_LIMIT;
+        plane = chroma ? "chroma" : "luma";
+        if (latency > limit && !copy_reported[chroma]) begin
+          fail($sformatf("%s burst of block %0d ends %0d cycles after the block was accepted, more than %0d",
+                         plane, block, latency, limit));
+          copy_reported[chroma] = 1;
+        end
+      end
+    end
+  endtask
+
+  task automatic print_copies();
+    if (copy_block.size() != 0 || copy_end.size() != 0) begin
+      fail($sformatf("copy latency: %0d burst addresses and %0d last beats left unmatched", copy_block.size(), copy_end.size()));
+    end
+    if (copies_measured[0] + copies_measured[1] != copy_addresses) begin
+      fail($sformatf("copy latency: %0d bursts measured of %0d", copies_measured[0] + copies_measured[1], copy_addresses));
+    end
+    if (copies_measured[0] == 0 || copies_measured[1] == 0) begin
+      fail("copy latency: no luma or no chroma burst was measured");
+    end
+    $display("FIGURE copy_latency_luma %0d", copy_latency_max[0]);
+    $display("FIGURE copy_latency_chroma %0d", copy_latency_max[1]);
+  endtask
+
   task automatic print_intervals();
     real worst_read;
     real worst_write;
@@ -2178,10 +2272,13 @@ module suni_ibc_tb;
     knobs_full_rate();
     strict_write_flow = 1;
     measure_intervals = 1;
+    measure_copies = 1;
     bring_up(240, 135, 40'h12_3456_7000);
     start_frame();
     finish_frame("1080p workload", 1);
+    measure_copies = 0;
     print_intervals();
+    print_copies();
     if (last_row_reads == 0) begin
       fail("no own-row read of the last CTU row was answered with data");
     end
@@ -3515,6 +3612,16 @@ module suni_ibc_tb;
     writes_spaced = 0;
     write_spacing_min = 1000000;
     record_bursts = 0;
+    measure_copies = 0;
+    copy_block.delete();
+    copy_chroma.delete();
+    copy_end.delete();
+    copy_addresses = 0;
+    for (int n = 0; n < 2; n++) begin
+      copy_latency_max[n] = 0;
+      copies_measured[n] = 0;
+      copy_reported[n] = 0;
+    end
     race_steer = 0;
     wavefront_free = 0;
     phase_origin = -1;
