@@ -691,8 +691,19 @@ and takes the engines in turn among equals. An early unit testbench of the
 outbound buffer measured the port busy 66% of the cycles at the full rate with
 four aligned engines, and 89% while a backlog drains. That testbench is not
 kept in the repository and names no run, so the two figures cannot be made
-again. The top's testbench measures the engines' intervals at the full rate,
-not the port's load.
+again. The top's testbench measures the engines' intervals and the copy
+latency at the full rate, not the port's load.
+
+The copy latency is the time from the acceptance of a group's last block to
+the handshake of the last beat of its luma or chroma burst. In the top
+testbench's full-rate run (``+test=workload``: 1920x1080, every engine writing
+one block every six cycles, the AXI slave always ready) it is at most 32
+cycles for a luma burst and 16 for a chroma burst, and the testbench fails
+that run if a burst takes longer. These bounds are the design's own figures in
+that run, on the RTL as it stands, not a promise of *suni-ibc interface*,
+which bounds neither the copies' latency nor their order. A last beat that
+goes through the SRAM in place of its register costs the port a write and a
+read, and the bursts queued behind it start later.
 
 The W channel has no skid buffer. A beat that lands while W is stalled is
 dropped and read again, and after a stalled cycle no new read starts until W

@@ -283,7 +283,9 @@ more than release 1.1's 58.8 ps, and the port skew reads 37.2 ps against 38.4 ps
 within the sign-off's 50 ps, and the sign-off sets no limit on the skew itself. The
 bench does not check the cycles in which a read behind an opening write is accepted, so a drain
 hold shortened to four cycles passes it once the RTL's two drain-hold assertions are removed; only
-those assertions pin the hold (*Ordering protocol models*, section Fault variants). The west band's
+those assertions pin the hold (*Ordering protocol models*, section Fault variants). The copies'
+latency on AXI is timed only in the bench's full-rate workload run, against the RTL's own figures
+(*Testbenches*, section Copy latency). The west band's
 overflow on the global routes (about 1,400 gcells at the first route, 1,736 edges in release 1.0),
 which the detailed router clears, is not removed either: it needs a wider band or routes over
 partition 0 on M7. The integration notes list what the block leaves to the chip
